@@ -102,10 +102,12 @@ export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-# Share of each layer's tracks that the global router leaves free. The strip is a quarter full, and at 0.25
-# on every layer global routing took 12% of the tracks with no overflow, so M2 and M3 keep more room for
-# pin access in the rows. M7 is the only layer over the partitions and is left almost whole.
-export LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.1
+# Share of each layer's tracks that the global router leaves free. The strip is a quarter full, and global
+# routing takes 13% of the tracks, so M2 and M3 keep more room for pin access in the rows. Over the
+# memories M6 is the only horizontal layer that crosses the strip, and M7 the only layer over the
+# partitions, so both are left almost whole. At 0.25 on M6, nets from one end of the strip to the other
+# went round through the south margin.
+export LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.1 M7 0.1
 
 # FINISH
 # Plain fill only. Decap cells carry M1 shapes, which can break spacing to wires placed before them.

@@ -1,9 +1,5 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set pitch $::env(BUMP_PITCH)
-set pad $::env(BUMP_PAD)
-set points $::env(BUMP_POINTS)
 
 # STRAPS
 # Centre lines of each rail's straps on the bump layer, which run the height of the block
@@ -28,6 +24,9 @@ foreach net {VDD VSS} {
 # BUMP ARRAY
 # As many columns and rows as fit with every pad inside the die, centred on it. Rails alternate in both
 # directions, so each bump's four neighbours belong to the other rail.
+set die [$block getDieArea]
+set pitch $::env(BUMP_PITCH)
+set pad $::env(BUMP_PAD)
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set columns [expr {int(($width - $pad) / $pitch) + 1}]
@@ -38,6 +37,7 @@ set south [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 # SOURCE POINTS
 # Each bump feeds its rail at several points along every strap of that rail under its pad, since one
 # point a bump concentrates the current and overstates the drop.
+set points $::env(BUMP_POINTS)
 set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 for {set column 0} {$column < $columns} {incr column} {

@@ -18,7 +18,8 @@ read_sdc $::env(SDC_FILE)
 
 # REPAIR
 # Slew, load and length first with the routed wires, then setup and hold, and slew again for the hold
-# buffers. Moved cells are routed again.
+# buffers. Moved cells are routed again. With the repairs inside the incremental route instead, some nets
+# came back from it with detours of several hundred um.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
     -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -56,8 +56,11 @@ dict for {port inst} $partitions {
 # STATISTICS MEMORIES
 # Each pair sits on its partition's west and east edges. The pins are on the LEF's west side, so word A
 # is mirrored and the two face each other across the port's statistics logic.
+# The memories' pins lie on M4 at whole M4 pitches from their origin, so the origin goes on a multiple of
+# that pitch too. On the row grid alone, every pin missed its track and the router left seven of them open.
 set memory_width [expr {[[[dict get $memories 0a] getMaster] getWidth] / double($dbu)}]
-set memory_y [snap [expr {$partition_y + $partition_height + 2 * $::env(MACRO_HALO)}] 0.27]
+set track_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set memory_y [snap [expr {$partition_y + $partition_height + 2 * $::env(MACRO_HALO)}] $track_pitch]
 dict for {port inst} $partitions {
     set box [$inst getBBox]
     set west [snap [expr {[$box xMin] / double($dbu)}] 0.054]

@@ -25,9 +25,9 @@ if {![design_is_routed]} {
     error "some nets are left unrouted"
 }
 
-# REPORTS
-report_wire_length -summary > $reports/5_route_summary.rpt
-report_design_area >> $reports/5_route_summary.rpt
-puts [exec cat $reports/5_route_summary.rpt]
-
 write_db $::env(STAGE_OUTPUT)
+
+# REPORTS
+# Wire length by layer and area, into the stage's log
+report_wire_length -summary
+report_design_area
