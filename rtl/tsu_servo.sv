@@ -149,7 +149,9 @@ module tsu_servo
   logic                          stepped_next;
 
   // STEP
-  logic signed [STEP_BITS+1:0]   step_sum;
+  logic [STEP_BITS:0]            step_loaded;
+  logic [STEP_BITS:0]            step_held;
+  logic [STEP_BITS:0]            step_cleared;
   logic [STEP_BITS-1:0]          step_servo;
   logic                          step_servo_clamped;
   logic [STEP_BITS-1:0]          step_nominal;
@@ -159,9 +161,12 @@ module tsu_servo
   logic                          step_clamped;
 
   // ENTRY
-  logic signed [BASE_BITS-1:0]   base_selected;
-  logic signed [PRODUCT_BITS-1:0] product_selected;
-  logic signed [LINE_BITS-17:0]  line_rounded;
+  logic signed [R_BITS-1:0]      residual_held;
+  logic signed [R_BITS-1:0]      residual_loaded;
+  logic signed [LINE_BITS-1:0]   line_held;
+  logic signed [LINE_BITS-1:0]   line_loaded;
+  logic [OFFSET_BITS:0]          offset_held;
+  logic [OFFSET_BITS:0]          offset_loaded;
   logic                          offset_clamped;
   logic signed [OFFSET_BITS-1:0] offset_next;
   logic signed [DRIFT_BITS-1:0]  drift_value;
@@ -394,20 +399,37 @@ module tsu_servo
   assign i_next = servo_enable_next ? i_kept : '0;
 
   // STEP
-  // Both candidates are clamped before the enable selects one, to keep the register decode short
-  assign step_sum = $signed({2'b00, nominal}) + (STEP_BITS+2)'(p_kept) + (STEP_BITS+2)'(i_kept);
+  // Each outcome of the cycle has its own sum and clamp, and load selects among them last, because load
+  // arrives late and fans out to every bit.
+  function automatic logic [STEP_BITS:0] clamp_step(input logic signed [STEP_BITS+1:0] sum);
+    logic [STEP_BITS-1:0] value;
+    logic                 clamped;
+    value = sum[STEP_BITS-1:0];
+    clamped = 1'b0;
+    if (sum[STEP_BITS+1]) begin
+      value = STEP_BITS'(1);
+      clamped = 1'b1;
+    end else if (sum[STEP_BITS]) begin
+      value = '1;
+      clamped = 1'b1;
+    end else if (sum[STEP_BITS-1:0] == '0) begin
+      value = STEP_BITS'(1);
+      clamped = 1'b1;
+    end
+    return {clamped, value};
+  endfunction
+
+  assign step_loaded = clamp_step($signed({2'b00, nominal}) + (STEP_BITS+2)'(p_new_3) + (STEP_BITS+2)'(i_new_4));
+  assign step_held = clamp_step($signed({2'b00, nominal}) + (STEP_BITS+2)'(proportional)
+                                + (STEP_BITS+2)'(integral));
+  assign step_cleared = clamp_step($signed({2'b00, nominal}) + (STEP_BITS+2)'(integral));
+
   always_comb begin
-    step_servo = step_sum[STEP_BITS-1:0];
-    step_servo_clamped = 1'b0;
-    if (step_sum[STEP_BITS+1]) begin
-      step_servo = STEP_BITS'(1);
-      step_servo_clamped = 1'b1;
-    end else if (step_sum[STEP_BITS]) begin
-      step_servo = '1;
-      step_servo_clamped = 1'b1;
-    end else if (step_sum[STEP_BITS-1:0] == '0) begin
-      step_servo = STEP_BITS'(1);
-      step_servo_clamped = 1'b1;
+    {step_servo_clamped, step_servo} = step_held;
+    if (load) begin
+      {step_servo_clamped, step_servo} = step_loaded;
+    end else if (hold_entering | p_ending) begin
+      {step_servo_clamped, step_servo} = step_cleared;
     end
   end
 
@@ -416,22 +438,33 @@ module tsu_servo
   assign step_next = servo_enable_next ? step_servo : step_nominal;
   assign step_clamped_next = servo_enable_next ? step_servo_clamped : step_nominal_clamped;
 
+  // RESIDUAL
+  assign residual_held = residual - R_BITS'(proportional);
+  assign residual_loaded = residual - R_BITS'(proportional) + R_BITS'(base_4);
+
   // ENTRY LINE
-  // X = R + P * el for the next cycle, plus half an LSB of the offset
-  assign base_selected = load ? base_4 : '0;
-  assign product_selected = load ? product_4 : '0;
-  assign line_rounded = (LINE_BITS-16)'((LINE_BITS'(residual) - LINE_BITS'(proportional)
-                                        + LINE_BITS'(base_selected) + LINE_BITS'(product_selected)
-                                        + LINE_BITS'(1 << 15)) >>> 16);
-  assign offset_clamped = (line_rounded[LINE_BITS-17:OFFSET_BITS-1] != '0)
-                        & (line_rounded[LINE_BITS-17:OFFSET_BITS-1] != '1);
+  // X = R + P * el for the next cycle, plus half an LSB of the offset, with and without a sample loaded
+  function automatic logic [OFFSET_BITS:0] round_offset(input logic signed [LINE_BITS-1:0] line);
+    logic signed [LINE_BITS-17:0] rounded;
+    logic [OFFSET_BITS-1:0]       value;
+    logic                         clamped;
+    rounded = (LINE_BITS-16)'(line >>> 16);
+    clamped = (rounded[LINE_BITS-17:OFFSET_BITS-1] != '0) & (rounded[LINE_BITS-17:OFFSET_BITS-1] != '1);
+    value = rounded[OFFSET_BITS-1:0];
+    if (clamped) begin
+      value = rounded[LINE_BITS-17] ? {1'b1, {(OFFSET_BITS-1){1'b0}}} : {1'b0, {(OFFSET_BITS-1){1'b1}}};
+    end
+    return {clamped, value};
+  endfunction
+
+  assign line_held = LINE_BITS'(residual) - LINE_BITS'(proportional) + LINE_BITS'(1 << 15);
+  assign line_loaded = LINE_BITS'(residual) - LINE_BITS'(proportional) + LINE_BITS'(base_4)
+                     + LINE_BITS'(product_4) + LINE_BITS'(1 << 15);
+  assign offset_held = round_offset(line_held);
+  assign offset_loaded = round_offset(line_loaded);
 
   always_comb begin
-    offset_next = line_rounded[OFFSET_BITS-1:0];
-    if (offset_clamped) begin
-      offset_next = line_rounded[LINE_BITS-17] ? {1'b1, {(OFFSET_BITS-1){1'b0}}}
-                                               : {1'b0, {(OFFSET_BITS-1){1'b1}}};
-    end
+    {offset_clamped, offset_next} = load ? offset_loaded : offset_held;
     if (!servo_enable_next) begin
       offset_next = '0;
     end
@@ -528,7 +561,7 @@ module tsu_servo
         p_last <= interval_count_raised[interval_gain];
       end
       if (servo_enable_next) begin
-        residual <= residual - R_BITS'(proportional) + R_BITS'(base_selected);
+        residual <= load ? residual_loaded : residual_held;
         acquired <= acquired_next;
         locked <= locked_next;
         holdover <= holdover_next;
