@@ -1,7 +1,8 @@
 PYTHON ?= python3
 OUT := build/signoff
 
-.PHONY: all cases check-model bench mutants early xcheck xcheck-netlist targets scan-shift ci
+.PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift ci \
+    signoff signoff-build handoff
 all: ci
 
 include flow/Makefile.flow
@@ -18,6 +19,11 @@ check-model:
 bench:
 	signoff run signoff/tsu_port.toml --only lock,design,bench --out $(OUT)/tsu_port_bench
 	signoff run signoff/hornbill_tsu.toml --only lock,design,bench --out $(OUT)/hornbill_tsu_bench
+
+# Bench, coverage and mutants on RTL, as CI runs them
+verify:
+	signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants --out $(OUT)/tsu_port_verify
+	signoff run signoff/hornbill_tsu.toml --only lock,design,bench,coverage,mutants --out $(OUT)/hornbill_tsu_verify
 
 mutants:
 	signoff run signoff/tsu_port.toml --only lock,design,bench,mutants --out $(OUT)/tsu_port_mutants
@@ -50,10 +56,36 @@ ci:
 	scripts/run_steps.sh \
 	    "model check" "$(MAKE) check-model" \
 	    "cases up to date" "$(MAKE) cases && git diff --exit-code tests/cases" \
-	    "bench and mutants" "$(MAKE) mutants" \
+	    "bench, coverage and mutants" "$(MAKE) verify" \
 	    "four-state reset, RTL" "$(MAKE) xcheck" \
 	    "partition flow to global placement" "$(MAKE) ci-flow" \
 	    "partition scan shift" "scripts/scan_shift.sh tsu_port build/tsu_port/3_1_gplace.odb" \
 	    "four-state reset, partition netlist" "scripts/xcheck.sh tsu_port netlist" \
 	    "partition SLVT share" "CHECK_DESIGN=build/tsu_port/3_1_gplace.odb openroad -exit -no_init -no_splash scripts/check_targets.tcl" \
 	    "early sign-off" "$(MAKE) early"
+
+# SIGN-OFF
+# Both levels from the committed sources to GDS, then the sign-off command on each level, the partition
+# first since the top's levels check reads its result, and the project's own checks on the final layouts.
+# RECORD=1 renews runs/signoff.csv.
+SIGNOFF_FLAGS = $(if $(RECORD),--record)
+
+signoff-build:
+	$(MAKE) tsu_port-final
+	$(MAKE) hornbill_tsu-views
+	$(MAKE) hornbill_tsu-final
+	$(MAKE) tsu_port-pictures
+	$(MAKE) hornbill_tsu-pictures
+
+signoff: signoff-build
+	scripts/run_steps.sh \
+	    "tsu_port sign-off" "signoff run signoff/tsu_port.toml $(SIGNOFF_FLAGS) --out $(OUT)/tsu_port" \
+	    "hornbill_tsu sign-off" "signoff run signoff/hornbill_tsu.toml $(SIGNOFF_FLAGS) --out $(OUT)/hornbill_tsu" \
+	    "flat timing" "$(MAKE) flat-timing" \
+	    "partition scan shift" "scripts/scan_shift.sh tsu_port build/tsu_port/6_final.odb" \
+	    "top scan shift" "scripts/scan_shift.sh hornbill_tsu build/hornbill_tsu/6_final.odb" \
+	    "four-state reset, netlists" "$(MAKE) xcheck-netlist" \
+	    "targets on the final layouts" "$(MAKE) targets TARGETS_STAGE=6_final"
+
+handoff: signoff-build
+	$(MAKE) hornbill_tsu-handoff

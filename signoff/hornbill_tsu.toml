@@ -36,8 +36,35 @@ reason = "mux-D scan flops and chains are added by the flow after floorplan and 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[31]", "ahb_haddr[30]", "ahb_haddr[29]", "ahb_haddr[28]", "ahb_haddr[27]", "ahb_haddr[26]", "ahb_haddr[25]", "ahb_haddr[24]", "ahb_haddr[23]", "ahb_haddr[22]", "ahb_haddr[21]", "ahb_haddr[20]", "ahb_haddr[19]", "ahb_haddr[18]", "ahb_haddr[17]", "ahb_haddr[16]", "ahb_haddr[15]", "ahb_haddr[14]"]
-reason = "the slave treats every beat as a single transfer and the system decodes the upper address bits into ahb_hsel"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[31]", "ahb_haddr[30]", "ahb_haddr[29]", "ahb_haddr[28]", "ahb_haddr[27]", "ahb_haddr[26]", "ahb_haddr[25]", "ahb_haddr[24]", "ahb_haddr[23]", "ahb_haddr[22]", "ahb_haddr[21]", "ahb_haddr[20]", "ahb_haddr[19]", "ahb_haddr[18]", "ahb_haddr[17]", "ahb_haddr[16]", "ahb_haddr[15]", "ahb_haddr[14]"]
+reason = "the slave treats every beat as a single transfer, so HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and the system decodes the upper address bits into ahb_hsel"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_cap_n", "rst_ahb_n", "rst_ref_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by tsu_sync2 in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.ack", "u_ref_cdc.toggle"]
+reason = "request and acknowledge of the register crossing's four-phase handshake, and the reference sample toggle, each through tsu_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.access_address", "u_cfg_cdc.access_wdata", "u_cfg_cdc.access_write"]
+reason = "held by the AHB side from request to acknowledge, and used by the capture side only from the synchronized request on"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.response_rdata", "u_cfg_cdc.held_error"]
+reason = "loaded by the capture side when the access ends, ahead of the acknowledge, and read by the AHB side only from the synchronized acknowledge on"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ref_cdc.ref_hold"]
+reason = "loaded at ref_valid with the toggle, and taken into the capture domain only on a change of the synchronized toggle"
 
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports are timed in func too, and in shift every port gets half a period on each side.

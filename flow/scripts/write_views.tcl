@@ -1,6 +1,7 @@
 # LIBERTY
 # One corner per session, so that no view takes another corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
+set design $::env(VIEWS_DESIGN)
 set libs {}
 foreach vt {L R SL} {
     foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
@@ -11,10 +12,17 @@ foreach vt {L R SL} {
 }
 
 # DESIGN
-read_db $::env(PORT_ODB)
+# A macro's view of this corner comes from VIEWS_MACRO_DIR where it has one there, the hardened
+# partition's at the top, and otherwise from the platform.
+read_db $::env(VIEWS_ODB)
+set macro_dir [expr {[info exists ::env(VIEWS_MACRO_DIR)] ? $::env(VIEWS_MACRO_DIR) : ""}]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend libs $::env(PLATFORM_DIR)/lib/NLDM/[[$inst getMaster] getName].lib
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {$macro_dir ne "" && [file exists $macro_dir/${master}_$corner.lib]} {
+        lappend libs $macro_dir/${master}_$corner.lib
+    } else {
+        lappend libs $::env(PLATFORM_DIR)/lib/NLDM/$master.lib
     }
 }
 foreach lib [lsort -unique $libs] {
@@ -24,9 +32,9 @@ foreach lib [lsort -unique $libs] {
 # ROUTED DATABASE
 # A routed database comes with its SPEF, which is read ahead of the SDC, so that the register at the
 # mean clock arrival is picked with the real wires. Its clock tree is built, so the clock propagates.
-set routed [info exists ::env(PORT_SPEF)]
+set routed [info exists ::env(VIEWS_SPEF)]
 if {$routed} {
-    read_spef $::env(PORT_SPEF)
+    read_spef $::env(VIEWS_SPEF)
     set ::clock_tree_built 1
 }
 
@@ -36,13 +44,13 @@ set skipped_drivers 0
 proc set_driving_cell {args} {
     incr ::skipped_drivers
 }
-read_sdc $::env(PORT_SDC)
+read_sdc $::env(VIEWS_SDC)
 puts "set_driving_cell skipped $skipped_drivers times"
 
 # PARASITICS
 # The SDC's set_load leaves the extracted nets timed wrongly until the SPEF is read once more.
 if {$routed} {
-    read_spef $::env(PORT_SPEF)
+    read_spef $::env(VIEWS_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -50,8 +58,8 @@ if {$routed} {
 }
 
 # VIEWS
-set lib $::env(VIEWS_DIR)/tsu_port_$corner.lib
-write_timing_model -library_name tsu_port_$corner -cell_name tsu_port $lib
+set lib $::env(VIEWS_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib
 
 # SUPPLY PINS
 # write_timing_model lists VDD and VSS as signal inputs. They are rewritten as pg_pins, so the Liberty's
@@ -88,5 +96,5 @@ set file [open $lib w]
 puts -nonewline $file $text
 close $file
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tsu_port.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
 }
