@@ -334,9 +334,10 @@ the request is at the block pins in cycle 0:
    * - 1
      - request registered at the partition's south edge, with T and the cycle count from the pipe's replica
    * - 2
-     - raw time (pos times step, then the add), history address registered by the memory
+     - pos times step, with T and T + 1 beside it, history address registered by the memory
    * - 3
-     - history word from the memory or the bypass, registered
+     - raw time (the low half's add, and T or T + 1 above it on its carry), history word from the memory or
+       the bypass, registered
    * - 4, 5
      - D times el18: partial products, then compression and the final add
    * - 6

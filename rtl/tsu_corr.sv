@@ -39,12 +39,14 @@ module tsu_corr
   logic [EPOCH_BITS-1:0]           epoch_1;
   logic [STEP_BITS-1:0]            step_1;
 
-  logic [STEP_BITS+5:0]            scaled_step;
+  logic                            valid_2;
+  logic [STEP_BITS+5:0]            scaled_step_2;
+  logic [TIME_BITS-1:0]            time_2;
+  logic [TIME_BITS-STEP_BITS-1:0]  time_high_raised_2;
+  logic [ELAPSED_BITS+5:0]         elapsed_2;
+
   logic [STEP_BITS+6:0]            raw_low;
   logic [TIME_BITS-STEP_BITS-1:0]  raw_high;
-  logic                            valid_2;
-  logic [STAMP_BITS-1:0]           raw_2;
-  logic [ELAPSED_BITS+5:0]         elapsed_2;
 
   logic                            valid_3;
   logic [STAMP_BITS-1:0]           raw_3;
@@ -104,22 +106,24 @@ module tsu_corr
   assign history_read = valid_1;
   assign history_epoch = epoch_1;
 
-  // EDGE 2: RAW TIME
-  // The shifted product is 40 bits wide, so only the low half of T takes a full add and the
-  // high half selects between T and T + 1 on its carry.
-  assign scaled_step = position_1 * step_1;
-  assign raw_low = {1'b0, time_1[STEP_BITS-1:0], 6'b000000} + {1'b0, scaled_step};
-  assign raw_high = raw_low[STEP_BITS+6] ? time_1[TIME_BITS-1:STEP_BITS] + 1'b1
-                                         : time_1[TIME_BITS-1:STEP_BITS];
-
+  // EDGE 2: POSITION TIMES STEP
+  // T + 1 is registered beside T, because synthesis otherwise folds the select below into an
+  // incrementer behind the carry.
   always_ff @(posedge clk) begin
-    raw_2 <= {raw_high, raw_low[STEP_BITS+5:22]};
+    scaled_step_2 <= position_1 * step_1;
+    time_2 <= time_1;
+    time_high_raised_2 <= time_1[TIME_BITS-1:STEP_BITS] + 1'b1;
     elapsed_2 <= {elapsed_1, position_1};
   end
 
-  // EDGE 3: HISTORY WORD
+  // EDGE 3: RAW TIME AND HISTORY WORD
+  // The shifted product is 40 bits wide, so only the low half of T takes a full add and the
+  // high half selects between T and T + 1 on its carry.
+  assign raw_low = {1'b0, time_2[STEP_BITS-1:0], 6'b000000} + {1'b0, scaled_step_2};
+  assign raw_high = raw_low[STEP_BITS+6] ? time_high_raised_2 : time_2[TIME_BITS-1:STEP_BITS];
+
   always_ff @(posedge clk) begin
-    raw_3 <= raw_2;
+    raw_3 <= {raw_high, raw_low[STEP_BITS+5:22]};
     elapsed_3 <= elapsed_2;
     drift_3 <= history_entry[OFFSET_BITS +: DRIFT_BITS];
     offset_3 <= history_entry[OFFSET_BITS-1:0];

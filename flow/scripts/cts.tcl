@@ -87,7 +87,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold buffers keep off paths within HOLD_SETUP_GUARD of failing setup. With no guard, one went at the
+# output of a servo register that feeds both a capture register and the entry line, and cost that path
+# 125 ps once globally routed.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD)
 set_dont_use $delay_cells
 global_connect
 

@@ -31,7 +31,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD)
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
@@ -42,7 +42,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD)
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement

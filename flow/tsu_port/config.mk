@@ -111,11 +111,13 @@ export CTS_BUFFERS = BUFx16f_ASAP7_75t_L
 # Leaf clusters of up to 20 flops within 30 um. The tree builder's own choice gave 8 ps more skew.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
-# Repair targets above zero. Setup keeps room for the change from estimated to extracted wires and for
-# the 862.5 MHz raise, which the tree cannot help. Hold keeps room for the top's flat timing, which sees
-# hold inside a partition 4 to 6 ps worse than the partition alone.
-export SETUP_MARGIN = 30
-export HOLD_MARGIN = 15
+# Repair targets above zero, for the change from estimated to extracted wires and for the top's
+# flat timing, which sees hold inside a partition a few ps worse. A 30 ps setup target left 844
+# endpoints to repair after the tree, and the repair stopped at -57 ps.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+# Setup slack that hold repair leaves alone, about what global routing takes from a long path
+export HOLD_SETUP_GUARD = 40
 # The platform bars every *xp* cell, the HB delay cells too. They are freed for hold repair alone,
 # where one HB4xp67 gives the delay of about three BUFx2.
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
