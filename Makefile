@@ -1,8 +1,8 @@
 PYTHON ?= python3
 OUT := build/signoff
 
-.PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift ci \
-    signoff signoff-build handoff
+.PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
+    ci signoff signoff-build handoff
 all: ci
 
 include flow/Makefile.flow
@@ -46,6 +46,11 @@ TARGETS_STAGE ?= 3_place
 targets:
 	CHECK_DESIGN=build/tsu_port/$(TARGETS_STAGE).odb openroad -exit -no_init -no_splash scripts/check_targets.tcl
 	CHECK_DESIGN=build/hornbill_tsu/$(TARGETS_STAGE).odb openroad -exit -no_init -no_splash scripts/check_targets.tcl
+
+# Both levels' final netlists and parasitics in one sta session a mode and corner
+FLAT_THRESHOLD ?= 0
+flat-timing:
+	OUT=build/checks/flat_timing scripts/flat_timing.sh --threshold $(FLAT_THRESHOLD)
 
 scan-shift:
 	scripts/scan_shift.sh tsu_port

@@ -7,7 +7,8 @@ placed inside it. These notes cover what chip integration needs beyond the inter
 Views
 -----
 
-``make handoff`` writes the views of each revision into ``build/handoff/<revision>/``:
+``make handoff`` writes the views of each revision into ``build/handoff/<revision>/``, with a SHA256SUMS
+file over them:
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +26,12 @@ Views
      - ``hornbill_tsu_{SS,TT,FF}.lib``
      - One corner per file, written from constraints without a driving cell
    * - Netlist
-     - ``hornbill_tsu.v``
-     - With scan, clock tree and repair buffers
+     - ``hornbill_tsu.v``, ``tsu_port.v``
+     - With scan, clock tree and repair buffers, the partition once for its four instances
    * - Parasitics
-     - ``hornbill_tsu_{max,min}.spef``
-     - Top level, with the partitions' own parasitics beside them
+     - ``hornbill_tsu.spef``, ``tsu_port.spef``
+     - One extraction serves SS and FF, since the kit has one set of RC rules. The partition's file
+       applies to each of its four instances
    * - Constraints
      - ``hornbill_tsu_func.sdc``, ``hornbill_tsu_shift.sdc``
      - The block's own constraints by mode

@@ -26,10 +26,13 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # SLVT SHARE
+# Of the logic cells, so taps, fill and decap cells don't dilute it on a final layout
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 foreach inst [$block getInsts] {
     switch -glob -- [[$inst getMaster] getName] {
-        TAPCELL* { }
+        TAPCELL* -
+        FILLER* -
+        DECAP* { }
         *_ASAP7_75t_L { dict incr counts LVT }
         *_ASAP7_75t_R { dict incr counts RVT }
         *_ASAP7_75t_SL { dict incr counts SLVT }
