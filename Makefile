@@ -2,7 +2,7 @@ PYTHON ?= python3
 OUT := build/signoff
 
 .PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
-    ci signoff signoff-build handoff
+    ci signoff signoff-build bumps handoff
 all: ci
 
 include flow/Makefile.flow
@@ -90,7 +90,13 @@ signoff: signoff-build
 	    "partition scan shift" "scripts/scan_shift.sh tsu_port build/tsu_port/6_final.odb" \
 	    "top scan shift" "scripts/scan_shift.sh hornbill_tsu build/hornbill_tsu/6_final.odb" \
 	    "four-state reset, netlists" "$(MAKE) xcheck-netlist" \
-	    "targets on the final layouts" "$(MAKE) targets TARGETS_STAGE=6_final"
+	    "targets on the final layouts" "$(MAKE) targets TARGETS_STAGE=6_final" \
+	    "bump sources committed" "$(MAKE) bumps"
+
+# The top's final stage writes the bump sources that its sign-off configuration includes
+bumps:
+	cmp build/hornbill_tsu/reports/6_final_bumps.toml signoff/hornbill_tsu.bumps.toml || \
+	    { echo "signoff/hornbill_tsu.bumps.toml differs from the final stage's; copy it over and commit"; exit 1; }
 
 handoff: signoff-build
 	$(MAKE) hornbill_tsu-handoff

@@ -1,4 +1,4 @@
-include = "signoff/hornbill_tsu.limits.toml"
+include = ["signoff/hornbill_tsu.limits.toml", "signoff/hornbill_tsu.bumps.toml"]
 design = "designs/hornbill_tsu.json"
 
 [files]

@@ -92,7 +92,9 @@ export CTS_SKEW_WINDOW = 30
 export CTS_DELAY_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 5
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 10
+# With 10 ps kept, paths from gated to ungated leaves missed hold at FF by 4.2 ps once extracted. At
+# 20 ps, hold repair took 2,632 buffers where it had taken 378, and setup fell to -23 ps.
+export HOLD_MARGIN = 15
 # The platform bars every *xp* cell. The HB delay cells are freed for hold repair alone.
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 

@@ -35,6 +35,130 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -repair_clock_nets
 detailed_placement
 
+# GATED BRANCHES
+# Clock gates and flops below a net, through clock buffers alone, as {gates flops}
+proc clock_cone {net} {
+    set gates 0
+    set flops 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^ICG} $master]} {
+                incr gates
+            } elseif {[regexp {^(DFF|SDF)} $master]} {
+                incr flops
+            } elseif {[regexp {^BUF} $master]} {
+                set output [[$iterm getInst] getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $gates $flops]
+}
+
+# Whether a register's clock comes through a clock gate
+proc is_gated {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return 1
+        }
+        if {![regexp {^BUF} $master]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Gated registers' mean arrival less the others', in ps at each corner
+proc gated_offsets {gated ungated clock} {
+    set offsets {}
+    foreach corner $::env(CORNERS) {
+        lappend offsets [expr {[mean_arrival $gated $clock $corner] - [mean_arrival $ungated $clock $corner]}]
+    }
+    return $offsets
+}
+
+# The builder puts a clock's gates on a tree of their own beside the register tree, and delays the
+# register tree by a chain of buffers at the root to match. The two then share no more than the root,
+# and the gated registers came out 30 ps early. The gates' tree is moved down that chain one buffer at a
+# time, while that brings the gated registers' mean nearer the others', so it shares the chain as well.
+set gated_pins {}
+set ungated_pins {}
+foreach pin $register_pins {
+    if {[is_gated $pin]} {
+        lappend gated_pins $pin
+    } else {
+        lappend ungated_pins $pin
+    }
+}
+foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    set root [[$block findBTerm [get_name [lindex [get_property $clock_object sources] 0]]] getNet]
+    set gate_roots {}
+    set chain_starts {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [clock_cone [[[$iterm getInst] getFirstOutput] getNet]] gates flops
+        if {$gates && !$flops} {
+            lappend gate_roots $iterm
+        } elseif {$flops && !$gates} {
+            lappend chain_starts [$iterm getInst]
+        }
+    }
+    if {[llength $gate_roots] != 1 || [llength $chain_starts] != 1} {
+        puts "$clock: no separate gate and register branches at the root, left as built"
+        continue
+    }
+    set gate_root [lindex $gate_roots 0]
+
+    # Nets along the register branch, as long as each has a single buffer as its load
+    set chain [list $root]
+    set buffer [lindex $chain_starts 0]
+    while {1} {
+        set net [[$buffer getFirstOutput] getNet]
+        lappend chain $net
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        set buffer [[lindex $loads 0] getInst]
+    }
+
+    estimate_parasitics -placement
+    set offsets [gated_offsets $gated_pins $ungated_pins $clock]
+    puts "$clock gated registers against the others: [lmap value $offsets {format %+.1f $value}] ps at\
+        $::env(CORNERS), [llength $chain] nets on the register branch"
+    set step 0
+    while {$step + 1 < [llength $chain]} {
+        set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {$offset >= 0} break
+        $gate_root disconnect
+        $gate_root connect [lindex $chain [expr {$step + 1}]]
+        estimate_parasitics -placement
+        set moved [gated_offsets $gated_pins $ungated_pins $clock]
+        if {abs([tcl::mathop::+ {*}$moved] / [llength $moved]) >= abs($offset)} {
+            $gate_root disconnect
+            $gate_root connect [lindex $chain $step]
+            break
+        }
+        incr step
+        set offsets $moved
+    }
+    puts "$clock gated registers against the others with the gates on net $step of the register branch:\
+        [lmap value $offsets {format %+.1f $value}] ps at $::env(CORNERS)"
+}
+detailed_placement
+
 # STRAY FLOPS
 # Leaf nets below a root through clock buffers alone, that drive flops
 proc register_leaves {root} {
@@ -161,14 +285,56 @@ proc clock_buffer {name master x y input} {
     return $output
 }
 
-# Each memory gets a leaf buffer of its own beside its clock pins, a twin of the nearest register leaf's
-# buffer on the same parent net. Hung on that leaf itself, the pins and their wire made its flops 50 ps
-# late. Leaves behind a clock gate are never reached from the root.
+# Flops that drive a memory's inputs through logic alone, by name
+proc launching_flops {memory} {
+    set flops {}
+    set seen {}
+    set nets {}
+    foreach iterm [$memory getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            dict set flops [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $flops]
+}
+
+# Each memory gets a leaf buffer of its own beside its clock pins, and is clocked with the flops that
+# drive its inputs, most of them behind a clock gate. Hung with a twin of the nearest register leaf's
+# buffer on its parent net, a memory came 50 to 100 ps after them, which left write hold to the repair
+# alone. The buffer is a root buffer, for the 50 fF of the two clock pins, and its input goes on the
+# leaf's parent net or one of the two nets above it, whichever brings the pins nearest the flops' mean
+# arrival. A net above is only taken with its driver within 60 um, since a longer wire up the tree
+# loaded the registers' own branches. Each buffer moves the others' arrivals, so all are chosen twice.
+# Leaves behind a clock gate are never reached from the root.
 set memories {}
 foreach entry $memory_terms {
     lassign $entry iterm root
     dict lappend memories [$iterm getInst] [list $iterm $root]
 }
+set register_by_name {}
+foreach pin $register_pins {
+    dict set register_by_name [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+set reach [expr {60 * $dbu}]
+set hangs {}
 set count 0
 dict for {memory entries} $memories {
     lassign [lindex $entries 0] iterm root
@@ -185,14 +351,63 @@ dict for {memory entries} $memories {
     if {$best eq ""} {
         error "no register leaf below [$root getName] for [$memory getName]"
     }
+    set launch {}
+    foreach name [launching_flops $memory] {
+        if {[dict exists $register_by_name $name]} {
+            lappend launch [dict get $register_by_name $name]
+        }
+    }
+    if {[llength $launch] == 0} {
+        error "no flop drives [$memory getName]"
+    }
     set twin [[$best getFirstOutput] getInst]
-    set leaf [clock_buffer clkbuf_memory_[incr count] [[$twin getMaster] getName] $pin_x $pin_y \
-        [[$twin findITerm A] getNet]]
+    set candidates [list [[$twin findITerm A] getNet]]
+    while {[llength $candidates] < 3} {
+        set driver [[lindex $candidates end] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lassign [$driver getAvgXY] found x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} break
+        lappend candidates $net
+    }
+    set leaf [clock_buffer clkbuf_memory_[incr count] $::env(CTS_ROOT_BUFFER) $pin_x $pin_y [lindex $candidates 0]]
     foreach entry $entries {
         [lindex $entry 0] connect $leaf
     }
-    puts [format "%s on %s beside %s, %.1f um away" [$memory getName] [$leaf getName] [$twin getName] \
-        [expr {$best_distance / double($dbu)}]]
+    dict set hangs $memory [list [[[$leaf getFirstOutput] getInst] findITerm A] \
+        [get_pins [$memory getName]/[[$iterm getMTerm] getName]] $candidates $launch [$twin getName]]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    dict for {memory hang} $hangs {
+        lassign $hang input pin candidates launch twin
+        set choice ""
+        foreach net $candidates {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set late {}
+            dict for {clock corners} [rise_arrivals $pin] {
+                foreach corner $::env(CORNERS) {
+                    lappend late [expr {[dict get $corners $corner] - [mean_arrival $launch $clock $corner]}]
+                }
+            }
+            set late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+            if {$choice eq "" || abs($late) < abs($choice_late)} {
+                set choice $net
+                set choice_late $late
+            }
+        }
+        $input disconnect
+        $input connect $choice
+        if {$round == 2} {
+            puts [format "%s on level %d of %d above the leaf %s, %+.1f ps from its %d launching flops" \
+                [$memory getName] [expr {[lsearch -exact $candidates $choice] + 1}] [llength $candidates] $twin \
+                $choice_late [llength $launch]]
+        }
+    }
 }
 
 # PARTITION BRANCH
@@ -296,10 +511,14 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 
 # TIMING REPAIR
+# Hold into the memories is repaired with 20 ps more uncertainty at their clock pins than the SDC's 8.
+# Their write paths lost 18 ps from global route to extraction, because their clocks end in long wires.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
+set_clock_uncertainty -hold 28.0 $memory_pins
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_clock_uncertainty -hold $memory_pins
 set_dont_use $delay_cells
 global_connect
 
