@@ -22,22 +22,7 @@ write_db $::env(STAGE_OUTPUT)
 write_def $stem.def
 
 # NETLIST
-# Taps and fill have no signal pin and stay out of it.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signal_pins 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signal_pins
-            }
-        }
-        if {$signal_pins == 0} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $stem.v
+source $::env(FLOW_SCRIPTS)/write_netlist.tcl
 
 # PARASITICS
 # The SDC is read again with the extracted wires, so that port budgets count from their mean clock
