@@ -128,3 +128,11 @@ the requirements.
      - HREADYOUT is low while the synchronized fabric reset is active and for one cycle after, and rises only
        when the slave can take an address phase.
      - bench ``ahb`` and ``resets``
+   * - R-17
+     - The raw time at edge 2 is a 6 by 40 bit product, a 46-bit add and the select of T or T + 1 for the
+       high half, about 1.1 ns of logic at SS. The receive pipe missed setup by 44 ps at global route, and the
+       862.5 MHz revision removes 45 ps more.
+     - medium
+     - The product is registered at edge 2 with T and T + 1, and the add and select fill edge 3, which only
+       delayed the raw time before. The latency stays 8 cycles.
+     - bench ``tx_exact`` and ``workload``, run port-route-4

@@ -76,7 +76,7 @@ the routed runs.
      - 5,061 cells + 1,405 macros
    * - `port-route-3 <port-route-3.rst>`_
      - ``tsu_port``
-     - this record's commit
+     - 5b8a35b
      - GDS and full sign-off
      - +20.9
      - 0
@@ -85,3 +85,25 @@ the routed runs.
      - 0
      - 28,832 logic, 34,314 placed
      - 5,063 cells + 1,405 macros
+   * - `port-trials-4 <port-trials-4.rst>`_
+     - ``tsu_port``
+     - 4fe5c39 to 5eba70d
+     - clock tree or global route, five runs
+     - -64.2 to -43.8 at global route
+     - not run
+     - not run
+     - not run
+     - not run
+     - 32,881 to 36,315
+     - not run
+   * - `port-route-4 <port-route-4.rst>`_
+     - ``tsu_port``
+     - fd954d9
+     - GDS and full sign-off
+     - +23.9
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 30,822 logic, 35,944 placed
+     - 5,305 cells + 1,405 macros
