@@ -74,6 +74,9 @@ ci:
 # first since the top's levels check reads its result, and the project's own checks on the final layouts.
 # RECORD=1 renews runs/signoff.csv.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
+# The grid is frozen for the 862.5 MHz revision, so power and IR drop run at its period too. Lvs joins the
+# partition's run, since the top takes a partition's power only from a run that names its GDS.
+WORKLOAD_862 = workload=test=workload +period_ns=1.15942
 
 signoff-build:
 	$(MAKE) tsu_port-final
@@ -86,6 +89,11 @@ signoff: signoff-build
 	scripts/run_steps.sh \
 	    "tsu_port sign-off" "signoff run signoff/tsu_port.toml $(SIGNOFF_FLAGS) --out $(OUT)/tsu_port" \
 	    "hornbill_tsu sign-off" "signoff run signoff/hornbill_tsu.toml $(SIGNOFF_FLAGS) --out $(OUT)/hornbill_tsu" \
+	    "tsu_port power and IR at 862.5 MHz" "signoff run signoff/tsu_port.toml --only power,ir,lvs \
+	        -D func_sdc=flow/tsu_port/func_862.sdc -D '$(WORKLOAD_862)' --out $(OUT)/tsu_port_862" \
+	    "hornbill_tsu power and IR at 862.5 MHz" "signoff run signoff/hornbill_tsu.toml --only power,ir \
+	        -D func_sdc=flow/hornbill_tsu/func_862.sdc -D '$(WORKLOAD_862)' \
+	        -D port_report=$(OUT)/tsu_port_862/report.json --out $(OUT)/hornbill_tsu_862" \
 	    "flat timing" "$(MAKE) flat-timing" \
 	    "partition scan shift" "scripts/scan_shift.sh tsu_port build/tsu_port/6_final.odb" \
 	    "top scan shift" "scripts/scan_shift.sh hornbill_tsu build/hornbill_tsu/6_final.odb" \

@@ -1,6 +1,14 @@
 include = ["signoff/hornbill_tsu.limits.toml", "signoff/hornbill_tsu.bumps.toml"]
 design = "designs/hornbill_tsu.json"
 
+# The defaults sign off the base at 830.08 MHz. The grid is frozen for the 862.5 MHz revision, so power and
+# IR drop also run at that period: -D func_sdc=flow/hornbill_tsu/func_862.sdc, the workload at its period,
+# and port_report naming the partition's run at 862.5 MHz.
+[vars]
+func_sdc = "flow/hornbill_tsu/func.sdc"
+workload = "test=workload"
+port_report = ""
+
 [files]
 synth = "build/hornbill_tsu/1_synth.v"
 odb = "build/hornbill_tsu/6_final.odb"
@@ -19,10 +27,11 @@ name = "tsu_port"
 lef = "build/tsu_port/tsu_port.lef"
 gds = "build/tsu_port/6_final.gds"
 lib = { slow = "build/tsu_port/tsu_port_SS.lib", typical = "build/tsu_port/tsu_port_TT.lib", fast = "build/tsu_port/tsu_port_FF.lib" }
+report = "$port_report"
 
 [[mode]]
 name = "func"
-sdc = ["flow/hornbill_tsu/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -38,6 +47,9 @@ reason = "mux-D scan flops and chains are added by the flow after floorplan and 
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[31]", "ahb_haddr[30]", "ahb_haddr[29]", "ahb_haddr[28]", "ahb_haddr[27]", "ahb_haddr[26]", "ahb_haddr[25]", "ahb_haddr[24]", "ahb_haddr[23]", "ahb_haddr[22]", "ahb_haddr[21]", "ahb_haddr[20]", "ahb_haddr[19]", "ahb_haddr[18]", "ahb_haddr[17]", "ahb_haddr[16]", "ahb_haddr[15]", "ahb_haddr[14]"]
 reason = "the slave treats every beat as a single transfer, so HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and the system decodes the upper address bits into ahb_hsel"
+
+[power]
+workload = "$workload"
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]

@@ -1,6 +1,12 @@
 include = "signoff/tsu_port.limits.toml"
 design = "designs/tsu_port.json"
 
+# The defaults sign off the base at 830.08 MHz. Power and IR drop also run at 862.5 MHz, with
+# -D func_sdc=flow/tsu_port/func_862.sdc and the workload at that period, for the top's grid.
+[vars]
+func_sdc = "flow/tsu_port/func.sdc"
+workload = "test=workload"
+
 [files]
 synth = "build/tsu_port/1_synth.v"
 odb = "build/tsu_port/6_final.odb"
@@ -17,11 +23,14 @@ model = ["sim/models/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["flow/tsu_port/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["flow/tsu_port/shift.sdc"]
+
+[power]
+workload = "$workload"
 
 # PORT BUDGETS
 # South-edge ports carry the top's budget, and the SDC adds the top's buffer and wire allowance on top.
