@@ -107,3 +107,25 @@ the routed runs.
      - 0
      - 30,822 logic, 35,944 placed
      - 5,305 cells + 1,405 macros
+   * - `top-route-1 <top-route-1.rst>`_
+     - ``hornbill_tsu``
+     - 9893777
+     - GDS and full sign-off
+     - +16.1
+     - 0
+     - -11.2 (FF)
+     - 0
+     - not judged
+     - 19,899 at placement
+     - not recorded
+   * - `top-route-2 <top-route-2.rst>`_
+     - ``hornbill_tsu``
+     - 93982a0
+     - GDS, full sign-off and flat timing
+     - -2.9
+     - -2.9
+     - -5.5 (FF)
+     - 0
+     - 0
+     - 16,977 logic, 25,670 placed
+     - 3,764 cells + 8 memories + 4 partitions

@@ -9,39 +9,49 @@ second revision at 862.5 MHz to be reached by timing ECO.
 
 <img src="runs/pics/tsu_port_route.png" width="160" alt="routed tsu_port partition">
 
-*The partition `tsu_port` after routing (run port-route-2): history memories on the west and east edges of
+*The partition `tsu_port` after routing (run port-route-4): history memories on the west and east edges of
 the southern half, the logic above and between them.*
 
-**Status: not signed off.** Both levels are placed at full size at 830.08 MHz. The partition is routed to GDS
-and its latest full sign-off run (port-route-3) passes every check but the run record, which needs a recorded
-run. The top's routing, flat timing and the 862.5 MHz ECO are the next
-work. Open items stand in `signoff/pending`. Figures come from the runs named, whose records in `runs/` give
-their commits.
+**Status: not signed off.** Both levels are routed to GDS at 830.08 MHz and have had a full sign-off run.
+The partition `tsu_port` is signed off (SIGNOFF PASS, run port-route-4). The top passes every check but
+slack: setup misses by 2.9 ps at one scan input in func, and hold by 5.5 ps on 38 statistics paths at FF
+(run top-route-2). Flat timing across both levels misses as well. These are left for a scripted ECO stage
+on the routed top. The 862.5 MHz ECO is the next work. Open items stand in `signoff/pending` with their figures.
+Figures come from the runs named, whose records in `runs/` give their commits. `make signoff` has not yet
+been run from a clean checkout: its steps were run one at a time on the build of these runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +20.9 ps routed and extracted; top +53.5 ps placed, ideal clock | port-route-3, top-place-1 |
-| Hold | 8 ps uncertainty, SS and FF | partition +5.1 ps at FF | port-route-3 |
+| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +23.9 ps, top -2.9 ps (one scan input in func), routed and extracted | port-route-4, top-route-2 |
+| Hold | 8 ps uncertainty, SS and FF | partition +4.6 ps, top -5.5 ps (38 endpoints) at FF | port-route-4, top-route-2 |
+| Flat timing, both levels | as the top's constraints | func setup -32.9 ps (`scan_in[3]` into `u_port0`), hold -5.5 ps, shift setup -175.4 ps (reset bypass); transmit boundary +19.3 ps in, +212.4 ps out | top-route-2 |
 | Capture clock, ECO | 862.5 MHz (1159.42 ps) | not run | |
-| Partition cells | about 26,000 | 30,741 placed | port-place-2 |
-| Top cells | about 14,000 | 19,899 placed | top-place-1 |
-| All cells | about 118,000 | 142,863 placed (4 x 30,741 + 19,899) | port-place-2, top-place-1 |
-| Partition utilization | 53% | 53.2% placed, 58.0% routed | port-place-2, port-route-2 |
-| Block aspect | about 2:1 | 383.8 x 191.4 um (2.00:1) | top-place-1 |
-| Channels between partitions | at most 12 um | 10.2 um | top-place-1 |
-| SLVT share per level | at most 28% | partition 13.8%, top 11.2% | port-place-2, top-place-1 |
+| Partition cells | about 26,000 | 35,944 placed and routed (30,822 without buffers) | port-route-4 |
+| Top cells | about 14,000 | 25,670 placed and routed (16,977 logic) | top-route-2 |
+| All cells | about 118,000 | 169,446 placed (4 x 35,944 + 25,670), 139,701 logic | port-route-4, top-route-2 |
+| Partition utilization | 53% | 53.6% placed, 57.2% routed | port-route-4 |
+| Block aspect | about 2:1 | 390.6 x 194.7 um (2.01:1) | top-route-2 |
+| Channels between partitions | at most 12 um | 10.31 um | top-route-2 |
+| SLVT share per level | at most 28% | partition 12.4%, top 9.3% | port-route-4, top-route-2 |
 | Throughput per port | 1 receive and 1 transmit correction per cycle | rx_rate 1.0, tx_rate 1.0 | bench `workload` |
 | Statistics updates | 4 per cycle | stats_rate 4.0 | bench `workload` |
 | Transmit response | at most 10 cycles | 8 cycles | bench `tx_exact` |
 | Servo step latency | at most 8 cycles | 7 cycles (by design, specification section Top) | not measured |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.36%, top not run | port-route-3 |
-| DRC, LVS | no error beyond a stock block's | partition 0 and pass | port-route-3 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 | bench at commit 7cba6b6 |
-| Coverage | 90% lines and branches | partition 98.2% and 96.3%, top 98.7% and 97.1% | bench at commit 7cba6b6 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.29%, top 1.63% (VDD) and 1.81% (VSS) from 25 bumps; at 862.5 MHz 0.30% and 1.85% | port-route-4, top-route-2 |
+| DRC, LVS | no error beyond a stock block's | partition 0 and pass, top 0 and pass | port-route-4, top-route-2 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 | CI at the freeze commit |
+| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | CI at the freeze commit |
 
 One top-level mutant survives (`rtl/tsu_time.sv`, the reset value of the receive-side cycle count): it only
 changes the elapsed cycle seen by a receive event in the first cycle after reset, whose entry has zero drift,
 so no pin shows it. It is listed here as a known weakness of the bench.
+
+## RTL freeze
+
+The RTL is frozen at commit 5eba70d. The last changes before it came from the partition's timing
+(port-trials-4): the servo selects among precomputed sums last, and the correction pipes form the raw time
+over edges 2 and 3. From here on an RTL change needs a reason from a report, a review or a failing test, and
+the 862.5 MHz revision changes no logic.
 
 ## What is needed
 
@@ -57,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tracking check, regenerates the directed cases and checks that they are
-committed unchanged, runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state reset
+committed unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset
 simulation on the RTL of both levels, builds `tsu_port` through global placement with the floorplan check,
 simulates scan shift through its four chains, repeats the reset simulation on its netlist, and runs
 `signoff run --early` on both levels. Open sign-off items stand in `signoff/pending` with their figures.
@@ -70,9 +80,14 @@ Other targets:
 | `make tsu_port-check` | The floorplan and scan check on the placed partition |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make cases`, `make check-model` | The reference model's directed cases and its tracking check |
+| `make verify` | The bench, coverage and mutants on both levels, as CI runs them |
 | `make mutants` | The bench and its mutants on both levels |
+| `make tsu_port-final`, `make hornbill_tsu-final` | One level to GDS, the top on the partition's views (`make hornbill_tsu-views` first) |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources. `RECORD=1` renews `runs/signoff.csv` |
+| `make flat-timing` | Both levels' final netlists and parasitics in one `sta` session a mode and corner, with the transmit boundary and `clk_cap` arrivals per level |
+| `make handoff` | The block's views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode) in `build/handoff/base/` |
 | `make xcheck`, `make xcheck-netlist` | Four-state reset simulation (Icarus) on the RTL or the synthesized netlists |
-| `make targets` | SLVT share per level, and the top's partition row, channels and aspect, on the placed databases |
+| `make targets` | SLVT share per level, and the top's partition row, channels and aspect (`TARGETS_STAGE=6_final` for the final layouts) |
 | `make scan-shift` | Scan shift simulation through every chain of the placed partition and top |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
