@@ -481,13 +481,14 @@ ends are registers. The flat timing run checks the sums.
 Floorplan
 ---------
 
-First estimate, to be replaced by the figures of the first synthesis and placement and frozen at RTL freeze.
+The outline below is frozen with the RTL. It replaces the first estimate (76 x 124 um partitions in a
+344 x 172 um block), which the first synthesis outgrew.
 
-- Partition: about 3,600 um2 of standard cells after placement and repair plus 1,404 um2 of macros, at 53%
-  utilization about 9,400 um2. Taken tall and narrow, 76 x 124 um, so that a 2:1 block keeps a north strip tall
-  enough for the 33.6 um statistics macros.
-- Block: four partitions in a row with 10 um channels and 5 um margins, about 344 x 172 um, with a north strip
-  about 43 um tall.
+- Partition: 87.3 x 146.6 um, with a core of 83.0 x 142.3 um. The flow sizes the core for 53% utilization at
+  placement, and the tree and repair bring it to 57% (5,305 um2 of standard cells and 1,404 um2 of macros
+  in run port-route-4).
+- Block: 390.6 x 194.7 um (2.01:1), four partitions in a row with 10.3 um channels and 5 um margins, under a
+  north strip of about 43 um for the 33.6 um statistics macros.
 - Inside the partition the transmit history macro sits on the west edge, mirrored so its pins face east, and
   the receive macro on the east edge, pins west, both in the southern half. Transmit pins are in the west half
   of the south edge and receive pins in the east half, so each pipe runs between its pins and its macro. Time
@@ -519,12 +520,14 @@ Power grid
   memories' M4 supply pins.
 - Top: the same rails in the strip and margins, M7 vertical straps over everything joining the partitions'
   M6, an M8 and M9 mesh, and supply sources at assumed bumps on M9 at a 40 um pitch, each modelled as several
-  points on the straps under its pad.
+  points on the straps under its pad. The mesh straps are 1.6 um wide on a 10 um pitch, so each 20 um pad
+  lands on two straps of its rail, and M5 straps cross the statistics memories' M4 bars every 1.08 um.
 - Static drop is split 0.6% inside the partition and 2.4% at the top, since the two add.
 - Power: 1.345 pJ per macro clock edge gives 2.23 mW per history macro and 4.47 mW per statistics macro at
   830.08 MHz, to which the assumed 2.0 and 2.5 mW are added, so the macros count about 90 mW. With about 75 mW
   of logic and clock the block is near 165 mW at 830.08 MHz and 172 mW at 862.5 MHz. The grid is frozen for
-  the ECO, so it is sized for the higher figure.
+  the ECO, so it is sized for the higher figure. Sign-off measured 136.9 mW and 140.2 mW on the workload (run
+  top-route-2).
 
 Scan
 ----
