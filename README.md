@@ -57,7 +57,7 @@ the 862.5 MHz revision changes no logic.
 
 The project builds from its own checkout with the tools installed on the machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`, default
-`/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
+`/opt/orfs/flow`), OpenROAD, OpenSTA (`sta`, for flat timing), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
 (`PYTHON_EXE`) and Python 3. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## How to build and test
