@@ -633,4 +633,14 @@ module tsu_servo
   assign event_step_saturated = step_clamped;
   assign event_entry_saturated = history_write & history_entry[OFFSET_BITS + DRIFT_BITS];
 
+  // STEP LATENCY
+  // Counted from the capture-side hold register, the boundary register takes a sample at edge 3. With the
+  // servo enabled and out of reset throughout, the sample's step is in the step register from edge 7, one
+  // edge inside the bound of 8.
+  step_latency: assert property (@(posedge clk) disable iff (!rst_n)
+      !($past(live_1 & servo_enable_next & rst_n, 4) & $past(servo_enable_next & rst_n, 3)
+        & $past(servo_enable_next & rst_n, 2) & $past(servo_enable_next, 1))
+      || step == $past(step_loaded[STEP_BITS-1:0]))
+    else $error("step register does not hold the step of the sample taken four edges earlier");
+
 endmodule

@@ -75,7 +75,8 @@ for source in "${sources[@]}"; do
 done
 
 # COMPILE
-if ! iverilog -g2012 -s xcheck_tb "${defines[@]}" "${includes[@]}" -o "$out/xcheck.vvp" "${sources[@]}" \
+# Icarus has no concurrent assertions, so it skips the RTL's and keeps the immediate ones.
+if ! iverilog -g2012 -gsupported-assertions -s xcheck_tb "${defines[@]}" "${includes[@]}" -o "$out/xcheck.vvp" "${sources[@]}" \
         > "$out/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$out/compile.log" | head -n 20
     fail "compile error, log in $out/compile.log"

@@ -85,3 +85,11 @@ min = 1.0
 [[goal]]
 figure = "bench_stats_rate"
 min = 4.0
+
+[[goal]]
+figure = "bench_tx_latency"
+max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 76040
