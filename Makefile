@@ -2,7 +2,7 @@ PYTHON ?= python3
 OUT := build/signoff
 
 .PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
-    ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco
+    ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco layout-pictures
 all: ci
 
 include flow/Makefile.flow
@@ -73,8 +73,8 @@ ci:
 # SIGN-OFF
 # Both levels from the committed sources to GDS, then the sign-off command on each level, the partition
 # first since the top's levels check reads its result, and the project's own checks on the final layouts.
-# RECORD=1 renews runs/signoff.csv.
-SIGNOFF_FLAGS = $(if $(RECORD),--record)
+# RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 # The grid is frozen for the 862.5 MHz revision, so power and IR drop run at its period too. Lvs joins the
 # partition's run, since the top takes a partition's power only from a run that names its GDS.
 WORKLOAD_862 = workload=test=workload +period_ns=1.15942
@@ -148,3 +148,17 @@ handoff: signoff-build
 
 handoff-eco: eco
 	$(MAKE) hornbill_tsu-handoff-eco
+
+# LAYOUT PICTURES
+# The committed pictures in runs/pics, from the final layouts of both levels and the partition's revision
+ASAP7_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+CELL_LEFS = $(addprefix --lef $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+layout-pictures:
+	$(PYTHON_EXE) scripts/layout_png.py build/hornbill_tsu/6_final.def runs/pics/hornbill_tsu_route.png $(CELL_LEFS) \
+	    --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef build/tsu_port/tsu_port.lef --width 1400
+	$(PYTHON_EXE) scripts/layout_png.py build/tsu_port/6_final.def runs/pics/tsu_port_route.png $(CELL_LEFS) \
+	    --lef $(ASAP7_LEF)/fakeram_256x64.lef --width 1000
+	$(PYTHON_EXE) scripts/layout_png.py build/tsu_port_eco/6_final.def runs/pics/tsu_port_eco_swaps.png $(CELL_LEFS) \
+	    --lef $(ASAP7_LEF)/fakeram_256x64.lef --width 1000 \
+	    --mark build/tsu_port_eco/eco_1.swaps --mark build/tsu_port_eco/eco_2.swaps

@@ -182,6 +182,12 @@ $1 == "transmit" && NF == 9 {
     if ($9 > 0) bad(session ": " $9 " transmit paths of " $2 " reach another instance")
     next
 }
+$1 == "memory" && NF == 7 {
+    slack(session, "memory " $2 " " $3, $5)
+    memories[++memoryrows] = sprintf("%-11s %-5s %-4s %8s %7s", session, $2, $3, $5, $7)
+    memoryseen[session]++
+    next
+}
 $1 == "clock" && NF == 10 {
     split(session, parts, "_")
     if ($2 == "top") top_mean = $8
@@ -193,6 +199,7 @@ $1 == "clock" && NF == 10 {
 END {
     if (count == 0) bad("no results")
     for (i = 1; i <= count; i++) if (!(sessions[i] in done)) bad(sessions[i] ": no final line")
+    for (i = 1; i <= count; i++) if (memoryseen[sessions[i]] != 2) bad(sessions[i] ": no memory paths in and out")
     printf "\nslack, ps: setup at SS (slow), hold at FF (fast)\n"
     printf "%-11s %8s %9s | %-24s | %-24s | %-8s %-8s | %5s %5s\n", "", "all", "", "into partitions", "out of partitions", \
         "between", "other", "wire", "gates"
@@ -208,6 +215,11 @@ END {
         printf "\ntransmit boundary at SS, budget %.1f ps each way\n%-8s %-4s %9s %6s\n", 0.65 * period, "instance", "dir", \
             "wns", "paths"
         for (i = 1; i <= transmits; i++) print transmit[i]
+    }
+    if (memoryrows) {
+        printf "\nmemory paths, estimates on typical views derated 10%%\n%-11s %-5s %-4s %8s %7s\n", "session", "check", \
+            "dir", "wns", "paths"
+        for (i = 1; i <= memoryrows; i++) print memories[i]
     }
     if (referencerows) {
         printf "\nport budgets count from, ps\n%-11s %-8s %8s  %s\n", "session", "clock", "arrival", "register"

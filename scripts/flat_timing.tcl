@@ -226,6 +226,25 @@ set total [total_negative_slack -$side]
 result $check all wns [format %.1f $worst] tns [format %.1f $total]
 boundary_paths $check
 
+# MEMORY PATHS
+# Paths into and out of the memories rest on their typical views, derated, so they are reported apart as
+# estimates.
+set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
+if {[llength $memories] == 0} {
+    error "no memory instances"
+}
+foreach {direction option} {in -to out -from} {
+    set slacks {}
+    foreach path [find_timing_paths $option $memories -path_delay $side -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend slacks [get_property $path slack]
+    }
+    if {[llength $slacks] == 0} {
+        error "no $check path $direction of the memories"
+    }
+    result memory $check $direction wns [format %.1f [tcl::mathfunc::min {*}$slacks]] paths [llength $slacks]
+}
+
 set reports $::env(FLAT_REPORTS)
 report_checks -path_delay $side -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
     > $reports/${check}_$mode.rpt
