@@ -2,7 +2,8 @@ PYTHON ?= python3
 OUT := build/signoff
 
 .PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
-    ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco layout-pictures
+    ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco layout-pictures \
+    cell-classes
 all: ci
 
 include flow/Makefile.flow
@@ -101,6 +102,7 @@ signoff: signoff-build
 	    "four-state reset, netlists" "$(MAKE) xcheck-netlist" \
 	    "targets on the final layouts" "$(MAKE) targets TARGETS_STAGE=6_final" \
 	    "bump sources committed" "$(MAKE) bumps" \
+	    "cell classes of the final layouts" "$(MAKE) cell-classes" \
 	    "862.5 MHz revision" "$(MAKE) signoff-eco"
 
 # 862.5 MHZ REVISION
@@ -162,3 +164,13 @@ layout-pictures:
 	$(PYTHON_EXE) scripts/layout_png.py build/tsu_port_eco/6_final.def runs/pics/tsu_port_eco_swaps.png $(CELL_LEFS) \
 	    --lef $(ASAP7_LEF)/fakeram_256x64.lef --width 1000 \
 	    --mark build/tsu_port_eco/eco_1.swaps --mark build/tsu_port_eco/eco_2.swaps
+
+# CELL CLASSES
+# Cells of each final layout by class and origin, in build/checks/cell_classes_LEVEL.txt
+cell-classes:
+	mkdir -p build/checks
+	for level in tsu_port hornbill_tsu; do \
+	    CELLS_ODB=build/$$level/6_final.odb openroad -exit -no_init -no_splash scripts/cell_classes.tcl \
+	        > build/checks/cell_classes_$$level.txt || { tail -n 5 build/checks/cell_classes_$$level.txt; exit 1; }; \
+	    sed -n '1,/cells less taps/p' build/checks/cell_classes_$$level.txt; \
+	done

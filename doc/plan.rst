@@ -35,6 +35,36 @@ Levels
 Each level has its sign-off configuration under its own name. The 862.5 MHz revision uses ``tsu_port_eco``
 and ``hornbill_tsu_eco``.
 
+Size. The first plan estimated about 26,000 standard cells per partition and 14,000 at the top, 118,000 in
+all. The first synthesis outgrew it, and the drift multipliers are the only logic whose size the drift width
+sets, so the planned size is taken from the synthesis at ``DRIFT_BITS`` = 16, the narrowest width (section
+Number formats). The frozen RTL synthesizes to 32,559 standard cells in the partition (5,352 flip-flops) and
+18,198 at the top, macros not counted. The clock tree and timing repair then add a tenth in the partition
+and two fifths at the top, where hold repair of the scan links and of the statistics memories' write data
+takes most of it (design review, R-21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized
+     - Planned, placed
+   * - ``tsu_port``
+     - 26,000
+     - 32,559
+     - 36,000
+   * - ``hornbill_tsu``
+     - 14,000
+     - 18,198
+     - 26,000
+   * - block
+     - 118,000
+     - 148,434
+     - 170,000
+
+The locked cell limits of 52,000 per partition and 28,000 at the top hold the planned size.
+
 Clocks, modes and resets
 ------------------------
 
@@ -75,18 +105,32 @@ Counting rising edges from the first one that samples the pin high as edge 1, ca
 reset at edge 3 and the cycle after edge 3 is the first normal one. The fabric and reference domains leave
 reset at edge 2. ``ahb_hreadyout`` rises at edge 3.
 
-Minimum reset lengths. A reset must reach every register through its synchronizer, and must be seen by the
-other side of each handshake that its domain owns:
+Minimum reset lengths. A reset must reach every register of its domain through its synchronizer, and must
+last until the other side of each crossing that its domain owns has returned to idle. Each minimum below is
+derived at 830.08 MHz. The longest need is under two thirds of the minimum at every level and revision.
 
-- ``rst_cap_n``: 16 ``clk_cap`` cycles (19.3 ns). This covers the synchronizer and partition stage (3 cycles),
-  and the fabric side seeing the capture reset through its own synchronizer (3 ``clk_ahb`` cycles, 7.5 ns) and
-  dropping a request in flight before the capture side leaves reset.
-- ``rst_ahb_n``: 16 ``clk_ahb`` cycles (40 ns). The capture side is not reset by it. The four-phase handshake
-  returns to idle from either side, and the fabric side waits for the acknowledge to fall before it raises a
-  new request. The 40 ns also outlast the longest capture-side access (about 15 ``clk_cap`` cycles plus the
-  synchronizers, 22 ns), so an access in flight has ended on the capture side before a new one can start.
-- ``rst_ref_n``: 16 ``clk_ref`` cycles (102.4 ns). The capture side sees the reference reset through a
-  synchronizer of its own (3 ``clk_cap`` cycles) long before the reference side clears its toggle.
+- ``rst_cap_n``: 16 ``clk_cap`` cycles (19.3 ns, 18.6 ns at 862.5 MHz). Every capture register, the eight
+  stages of the transmit pipe and the result queues included, is cleared by the edge after the reset has
+  passed the synchronizer and the partition stage, edge 4 or 5 after the pin falls. A pin low for 2 cycles is
+  sampled cleanly at least once, so the capture side alone needs 2 cycles. The register
+  crossing needs more, because its request synchronizer in ``clk_cap`` has no reset. The fabric side sees the
+  capture reset through its own synchronizer within 3 ``clk_ahb`` edges (7.5 ns), ends the transfer in ERROR
+  and drops its request at the next edge (10 ns). The request synchronizer follows within 3 capture edges
+  (13.6 ns). The first normal capture cycle begins at least 2 periods (2.4 ns) after the pin rises, so the
+  pin must be low for 11.2 ns, 9.3 cycles. The capture side also clears the acknowledge, which the fabric side
+  waits for before its next request.
+- ``rst_ahb_n``: 16 ``clk_ahb`` cycles (40 ns). The fabric side is cleared by edge 4 (10 ns), and the capture
+  side is not reset by it. The four-phase handshake returns to idle from either side, because the fabric side
+  waits for the acknowledge to fall before it raises a new request. An access already taken by the capture
+  side runs to its end, at most about 15 ``clk_cap`` cycles plus the synchronizers (22 ns), and the 40 ns
+  outlast it, so that access has ended before the slave takes a new transfer.
+- ``rst_ref_n``: 16 ``clk_ref`` cycles (102.4 ns). The reference side is cleared by edge 4 after the pin falls
+  (25.6 ns), and its toggle returns to 0 then. That change reaches the capture side's synchronizer within 3
+  capture edges (29.2 ns) and must not be taken as a sample. The capture side sees the reference reset through a
+  synchronizer of its own within 3 capture edges, and ignores toggle changes while that copy is active and
+  for the two cycles after it ends, at least 4 capture periods (4.8 ns) after the pin rises. A low time of
+  4 ``clk_ref`` cycles (25.6 ns) therefore absorbs the change, and 16 cycles keep the rule the same for all
+  three resets.
 
 The same lengths hold when resets overlap. What a reset of one domain alone does is in the interface
 document, section Resets.
