@@ -173,3 +173,14 @@ the routed runs.
      - 0
      - as top-eco-1
      - as top-eco-1
+   * - `hold-cells-1 <hold-cells-1.rst>`_
+     - both
+     - d206cfa
+     - cell classes of the base layouts, and the cause of the top's hold cells; nothing rebuilt
+     - as top-eco-1
+     - as top-eco-1
+     - as top-eco-1
+     - not run
+     - not run
+     - 25,694 and 35,944, 4,084 and 2,242 hold cells
+     - as top-eco-1
