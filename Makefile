@@ -103,6 +103,7 @@ signoff: signoff-build
 	    "targets on the final layouts" "$(MAKE) targets TARGETS_STAGE=6_final" \
 	    "bump sources committed" "$(MAKE) bumps" \
 	    "cell classes of the final layouts" "$(MAKE) cell-classes" \
+	    "hand-off views" "$(MAKE) hornbill_tsu-handoff" \
 	    "862.5 MHz revision" "$(MAKE) signoff-eco"
 
 # 862.5 MHZ REVISION
@@ -138,7 +139,8 @@ signoff-eco: eco eco-bench
 	    "targets on the revision" "CHECK_DESIGN=build/tsu_port_eco/6_final.odb $(CHECK_TARGETS) && \
 	        CHECK_DESIGN=build/hornbill_tsu_eco/6_final.odb $(CHECK_TARGETS)" \
 	    "bump sources of the revision unchanged" \
-	        "cmp build/hornbill_tsu_eco/reports/6_final_bumps.toml signoff/hornbill_tsu.bumps.toml"
+	        "cmp build/hornbill_tsu_eco/reports/6_final_bumps.toml signoff/hornbill_tsu.bumps.toml" \
+	    "hand-off views of the revision" "$(MAKE) hornbill_tsu-handoff-eco"
 
 # The top's final stage writes the bump sources that its sign-off configuration includes
 bumps:

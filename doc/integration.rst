@@ -36,8 +36,53 @@ the 862.5 MHz revision into ``build/handoff/eco/``, each with a SHA256SUMS file 
      - ``hornbill_tsu_func.sdc``, ``hornbill_tsu_shift.sdc``
      - The block's own constraints by mode, func at the revision's period
 
-Until the block is signed off at both revisions, the README's status table says which views come from a
-database that has not passed.
+Both revisions are signed off, and both sets of views come from the databases that passed. Timing on paths
+into and out of the memories rests on their typical-only views, derated 10%, and the block's power includes
+an assumed 2.0 mW per history memory and 2.5 mW per statistics memory, so those figures are estimates. The
+hand-off views inherit that, as every Liberty file of the block times its memories the same way.
+
+Timing at the pins
+------------------
+
+Each port's external delay is a share of its clock's period in mode func, with a ``BUFx2_ASAP7_75t_R``
+driver and 5 fF of load assumed at every pin. The block meets timing with these shares taken outside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay the chip may use
+     - Output delay the chip may use
+   * - ``p*_txreq_*``, ``p*_txrsp_*``
+     - ``clk_cap``
+     - 65%
+     - 65%
+   * - ``p*_rx_*``
+     - ``clk_cap``
+     - 45%
+     - none
+   * - ``ref_*``
+     - ``clk_ref``
+     - 40%
+     - none
+   * - ``ahb_*``
+     - ``clk_ahb``
+     - 50%
+     - 50%
+   * - ``st_*``
+     - ``clk_cap``
+     - none
+     - 40%
+
+The budgets count from the arrival of each clock at the block's port registers. At SS the ``clk_cap`` tree
+reaches the top's registers at 400.8 ps on average, and the partitions' registers between 389.3 and 416.7 ps;
+at FF the figures are 242.5 ps and 249.9 to 275.0 ps (flat timing of run signoff-clean-2). The block's
+Liberty views give every arc from the clock pin, with this insertion included, so a chip that balances its
+``clk_cap`` tree to the block pin uses them as written.
+
+Minimum input delays are zero at the register nearest the clock's mean arrival, and the block meets hold with
+that. A chip-level path that arrives earlier than the clock edge at the pin needs its own hold repair.
 
 Clocks and resets
 -----------------

@@ -1,6 +1,6 @@
 diff -ruN a/tb/tb_common.svh b/tb/tb_common.svh
---- a/tb/tb_common.svh	2026-12-26 10:06:12.638597768 +0000
-+++ b/tb/tb_common.svh	2026-12-26 10:06:12.646673863 +0000
+--- a/tb/tb_common.svh	2026-12-26 14:00:56.838644983 +0000
++++ b/tb/tb_common.svh	2026-12-26 14:00:56.844276339 +0000
 @@ -4,6 +4,7 @@
    localparam logic [31:0] ID_VALUE = 32'h4854_5355;
    localparam logic [39:0] NOM_RESET = 40'h01_3467_6D26;
@@ -24,8 +24,8 @@ diff -ruN a/tb/tb_common.svh b/tb/tb_common.svh
      repeat (2000) begin
        offset = capture_phase(edge_fs) - capture_phase(earlier_fs);
 diff -ruN a/tb/tb_sequences.svh b/tb/tb_sequences.svh
---- a/tb/tb_sequences.svh	2026-12-26 10:06:12.638628774 +0000
-+++ b/tb/tb_sequences.svh	2026-12-26 10:06:12.646701905 +0000
+--- a/tb/tb_sequences.svh	2026-12-26 14:00:56.838735878 +0000
++++ b/tb/tb_sequences.svh	2026-12-26 14:00:56.844624576 +0000
 @@ -98,6 +98,11 @@
      bit [39:0] nom;
    } servo_settings_t;
@@ -62,9 +62,9 @@ diff -ruN a/tb/tb_sequences.svh b/tb/tb_sequences.svh
      write_register(port_address(port, PORT_CTRL), {31'b0, on});
    endtask
 diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
---- a/tb/tb_tests.svh	2026-12-26 10:06:12.638753950 +0000
-+++ b/tb/tb_tests.svh	2026-12-26 10:06:12.646822674 +0000
-@@ -222,7 +222,7 @@
+--- a/tb/tb_tests.svh	2026-12-26 14:00:56.838465176 +0000
++++ b/tb/tb_tests.svh	2026-12-26 14:00:56.844937010 +0000
+@@ -223,7 +223,7 @@
        read_register(port_address(port, PORT_STEP_LO), step_low);
        read_register(port_address(port, PORT_STEP_HI), step_high);
        read_register(port_address(port, PORT_INTEG), integral);
@@ -73,7 +73,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
          fail($sformatf("port %0d step %h in holdover is not NOM + I (I = %h)", port, {step_high[7:0], step_low}, integral));
      end
  
-@@ -438,7 +438,7 @@
+@@ -439,7 +439,7 @@
    task automatic receive_high_step();
      servo_settings_t settings;
      settings = default_settings();
@@ -82,7 +82,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      settings.comp = crossing_compensation();
      for (int port = 0; port < 4; port++) begin
        configure_servo(port, settings);
-@@ -567,6 +567,7 @@
+@@ -568,6 +568,7 @@
      all_ports_traffic(100, 0);
      write_register(port_address(1, PORT_GAIN), 32'h0000_1406);
      write_register(port_address(1, PORT_COMP), crossing_compensation());
@@ -90,7 +90,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(1, 1'b1);
      reference_schedule(20, 3, 2);
      wait_delivered(3);
-@@ -588,6 +589,7 @@
+@@ -589,6 +590,7 @@
      // offset field holds far more than the 50-bit error, so ENTRY_SAT is never set.
      write_register(port_address(2, PORT_GAIN), 32'h0000_0209);
      write_register(port_address(2, PORT_COMP), crossing_compensation());
@@ -98,7 +98,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(2, 1'b1);
      reference_schedule(20, 1, 2);
      wait_delivered(4);
-@@ -916,7 +918,7 @@
+@@ -1046,7 +1048,7 @@
    endtask
  
    function automatic bit [47:0] nominal_reference_step();
@@ -107,7 +107,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
    endfunction
  
    // STEP CHANGES INSIDE AN EPOCH
-@@ -968,7 +970,13 @@
+@@ -1098,7 +1100,13 @@
      for (int port = 0; port < 3; port++) read_history(port, 1);
  
      // beyond the jump limit, a locked servo pulls and an unlocked one jumps
@@ -122,7 +122,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      wait_delivered(delivered_samples + 3);
      capture_wait(20);
      require(st_lock == 4'hF, $sformatf("bench: st_lock %b before the large error", st_lock));
-@@ -1168,6 +1176,11 @@
+@@ -1397,6 +1405,11 @@
        receive_streams[port] = '{1, 2, 3, 64, 65};
      end
      reference_schedule(12, 100_000, 2);

@@ -85,14 +85,14 @@
   // ERROR VERDICT
   // 0 for OKAY, 1 for ERROR, 2 where a capture reset near the transfer allows either.
   // The fabric side sees the capture reset through its own synchronizer, so a
-  // transfer that starts within 4 clk_ahb cycles after the pin rises may still fail.
+  // transfer that starts on one of the first 3 clk_ahb edges after the pin rises may still fail.
   function automatic int expected_verdict(transfer_t item);
     longint release_fs;
     if (item.size != 3'd2 || item.address[1:0] != 2'b00 || !address_mapped(item.address)) return 1;
     if (item.write && item.address[13:0] >= 'h1000 && item.address[13:0] < 'h3000) return 1;
     release_fs = capture_release_fs < 0 ? 64'h3FFF_FFFF_FFFF_FFFF : capture_release_fs;
     if (item.start_fs >= capture_fall_fs + 5 * AHB_PERIOD_FS && item.start_fs <= release_fs) return 1;
-    if (item.end_fs >= capture_fall_fs && item.start_fs <= release_fs + 4 * AHB_PERIOD_FS) return 2;
+    if (item.end_fs >= capture_fall_fs && item.start_fs <= release_fs + 3 * AHB_PERIOD_FS) return 2;
     return 0;
   endfunction
 
@@ -190,7 +190,10 @@
     if (verdict == 1 && !edge_resp)
       fail($sformatf("%s at %h size %0d ended OKAY, expected ERROR", transfers[id].write ? "write" : "read",
                      transfers[id].address, transfers[id].size));
-    if (transfers[id].write && !edge_resp) write_takes_effect(transfers[id]);
+    // A write that rst_cap_n met in flight and that still ends OKAY landed before the reset, which
+    // then cleared it
+    if (transfers[id].write && !edge_resp && transfers[id].start_fs >= capture_fall_fs)
+      write_takes_effect(transfers[id]);
     if (transfers[id].write && edge_resp) write_refused(transfers[id]);
     if (!transfers[id].write && !edge_resp && !transfers[id].address[2]
         && transfers[id].address[13:0] >= 'h1000 && transfers[id].address[13:0] < 'h3000 && id != bus_collect_id)

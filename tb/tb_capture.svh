@@ -29,6 +29,15 @@
   longint receive_offered [4] = '{default: 0};
 
   longint port_blind_until [4] = '{default: -1};
+  int     transmit_position [4] = '{default: -1};   // fixed byte position, or -1 for random
+
+  // TRANSMIT LATENCY AT THE PINS
+  localparam int TX_LATENCY_LIMIT = 10;
+  longint tx_pending [4][$];                    // cycles of requests still unanswered
+  int     tx_latency_worst = 0;
+  longint tx_latency_count = 0;
+  bit     stamp_record = 1'b0;
+  bit [63:0] stamp_of_cycle [4][longint];       // response time by request cycle
 
   // TRACKING BOUND
   bit     track_enable [4] = '{default: 1'b0};
@@ -47,6 +56,11 @@
 
   delivery_t deliveries [$];
   longint delivered_samples = 0;
+
+  // capture cycles in which rst_ref_n last fell and rose, for its synchronizer into clk_cap
+  longint reference_fall_cycle = -1000;
+  longint reference_release_cycle = -1000;
+  longint reference_absorbed = 0;
 
   // REGISTER READ COLLECTION
   bit        collect_active = 1'b0;
@@ -135,10 +149,40 @@
     tally[TALLY_PIN]++;
   endfunction
 
+  // Responses are paired with requests in order. A request counts its edges from the one that
+  // samples it, so a response in cycle n + 8 to a request in cycle n is 8 edges late.
+  function automatic void observe_latency(longint cycle);
+    longint request;
+    int latency;
+    for (int port = 0; port < 4; port++) begin
+      if (txrsp_valid[port] && tx_pending[port].size() > 0) begin
+        request = tx_pending[port].pop_front();
+        latency = int'(cycle - request);
+        tx_latency_count++;
+        if (latency > tx_latency_worst) tx_latency_worst = latency;
+        if (latency > TX_LATENCY_LIMIT)
+          fail($sformatf("port %0d transmit response %0d edges after its request of cycle %0d, bound %0d",
+                         port, latency, request - capture_zero, TX_LATENCY_LIMIT));
+        if (stamp_record) stamp_of_cycle[port][request] = txrsp_time[port];
+      end
+      while (tx_pending[port].size() > 0 && cycle - tx_pending[port][0] >= TX_LATENCY_LIMIT) begin
+        fail($sformatf("port %0d transmit request of cycle %0d has no response within %0d edges",
+                       port, tx_pending[port][0] - capture_zero, TX_LATENCY_LIMIT));
+        void'(tx_pending[port].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void record_requests(longint cycle, bit normal);
+    for (int port = 0; port < 4; port++)
+      if (normal && txreq_valid[port]) tx_pending[port].push_back(cycle);
+  endfunction
+
   // RESET BOOKKEEPING
   function automatic void capture_reset_begins(longint cycle);
     int slot;
     capture_fall = cycle;
+    for (int port = 0; port < 4; port++) tx_pending[port].delete();
     capture_zero = 64'h3FFF_FFFF_FFFF_FFFF;
     capture_fall_fs = capture_rise_fs + capture_period_fs / 2;
     capture_release_fs = -1;
@@ -187,6 +231,10 @@
   function automatic void apply_deliveries(longint cycle);
     foreach (deliveries[index]) begin
       if (cycle != deliveries[index].arrival + 4) continue;
+      if (absorbed_by_reference_reset(deliveries[index].arrival)) begin
+        reference_absorbed++;
+        continue;
+      end
       for (int port = 0; port < 4; port++) begin
         if (model_servo_enable[port] && (bus_servo_write_open(port) || config_uncertain[port].or()))
           fail($sformatf("bench sequencing: a sample reached port %0d during a write of its servo settings", port));
@@ -200,6 +248,16 @@
     while (deliveries.size() > 0 && deliveries[0].arrival + 4 <= cycle) void'(deliveries.pop_front());
   endfunction
 
+  // The capture side sees rst_ref_n after its own two-stage synchronizer, and the detector takes no
+  // sample from the third clk_cap edge after the pin falls until the fifth after it rises. So a
+  // sample whose hold register would load at edge arrival + 3 inside that span is absorbed.
+  function automatic bit absorbed_by_reference_reset(longint arrival);
+    longint hold_edge;
+    hold_edge = arrival + 3;
+    if (hold_edge <= reference_fall_cycle + 3) return 1'b0;
+    return reference_release_cycle < reference_fall_cycle || hold_edge < reference_release_cycle + 5;
+  endfunction
+
   // STIMULUS AND EXPECTATIONS
   function automatic void drive_transmit(longint cycle, bit normal);
     int slot;
@@ -210,6 +268,7 @@
     for (int port = 0; port < 4; port++) begin
       request = random_below(100) < transmit_percent[port];
       pos = 6'(random_word());
+      if (transmit_position[port] >= 0) pos = 6'(transmit_position[port]);
       txreq_valid[port] = request;
       txreq_pos[port] = pos;
       expect_request[port][slot] = cycle;
@@ -316,6 +375,7 @@
 
     if (cycle == capture_zero) capture_restart();
     observe_transmit(cycle);
+    observe_latency(cycle);
     observe_status(cycle);
 
     if (capture_assert_request) begin
@@ -333,6 +393,7 @@
 
     if (normal) apply_deliveries(cycle);
     drive_transmit(cycle, normal);
+    record_requests(cycle, normal);
     drive_receive(cycle, normal);
     if (normal && collect_active) collect_read();
 

@@ -47,11 +47,36 @@
   longint reference_lost = 0;
   bit     reference_accept_pending = 1'b0;
   bit [79:0] reference_accept_value;
+  longint    reference_accept_cycle = -1;     // capture cycle holding the latest accepting edge
 
   function automatic void reference_schedule(int interval, int pulses, int first_delay);
     reference_interval = interval;
     reference_pulses_left = pulses;
     reference_next_pulse = reference_edge + 1 + first_delay;
+  endfunction
+
+  // PIN
+  // The pin may move on either clock's falling edge. It is low at every clk_ref edge after the
+  // fall edge, up to and including the release edge.
+  function automatic void reference_pin_falls();
+    rst_ref_n = 1'b0;
+    reference_fall_edge = reference_edge;
+    reference_fall_cycle = capture_cycle;
+  endfunction
+
+  function automatic void reference_pin_rises();
+    rst_ref_n = 1'b1;
+    reference_release_edge = reference_edge;
+    reference_release_cycle = capture_cycle;
+    reference_toggle = 1'b0;
+    reference_last_accept = -1000;
+  endfunction
+
+  // The synchronizer holds the reference side in reset from the third edge after the fall to the
+  // second after the release, so a pulse on the first two edges after the fall is still accepted.
+  function automatic bit reference_in_reset(longint pulse_edge);
+    if (pulse_edge < reference_fall_edge + 3) return 1'b0;
+    return reference_release_edge < reference_fall_edge || pulse_edge <= reference_release_edge + 2;
   endfunction
 
   always @(negedge clk_ref) begin : reference_engine
@@ -60,14 +85,10 @@
     next = reference_edge + 1;
 
     if (reference_assert_request) begin
-      rst_ref_n = 1'b0;
-      reference_fall_edge = reference_edge;
+      reference_pin_falls();
       reference_assert_request = 1'b0;
     end else if (reference_release_request) begin
-      rst_ref_n = 1'b1;
-      reference_release_edge = reference_edge;
-      reference_toggle = 1'b0;
-      reference_last_accept = -1000;
+      reference_pin_rises();
       reference_release_request = 1'b0;
     end
 
@@ -84,10 +105,7 @@
     ref_time = reference_at_edge(next);
 
     if (pulse) begin
-      if (!rst_ref_n || next < reference_release_edge + 3 || next < reference_last_accept + 4) begin
-        if (next > reference_fall_edge && next <= reference_fall_edge + 3)
-          fail("bench sequencing: a reference pulse while rst_ref_n is taking effect");
-      end else begin
+      if (!reference_in_reset(next) && next >= reference_last_accept + 4) begin
         reference_last_accept = next;
         reference_toggle = !reference_toggle;
         reference_accepted++;
@@ -103,6 +121,7 @@
     delivery_t item;
     if (reference_accept_pending) begin
       reference_accept_pending = 1'b0;
+      reference_accept_cycle = capture_cycle;
       if (rst_cap_n && capture_cycle >= capture_zero && !capture_assert_request) begin
         item.arrival = capture_cycle;
         item.value = reference_accept_value;

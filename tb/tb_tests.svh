@@ -153,6 +153,7 @@
     require(tally[TALLY_TRACK] > 0, "no response was judged against the tracking bound");
     servo_step_changes();
     servo_corners();
+    servo_step_latency();
   endtask
 
   // 862.5 MHZ REVISION
@@ -697,6 +698,101 @@
     end
   endtask
 
+  // CAPTURE RESET ACROSS A REGISTER CROSSING
+  // Pulses rst_cap_n for 16 cycles from the next falling edge of clk_cap, and reads a register from
+  // the given clk_ahb edge after the pin rises (edge 1 is the first to sample it high). Returns 1 if
+  // the read ended in ERROR.
+  task automatic capture_reset_read(bit [31:0] address, int edge_number, output bit error);
+    longint release_fs;
+    longint edge_fs;
+    bit [31:0] data;
+    int id;
+    fork
+      capture_reset_pulse(16);
+    join_none
+    do @(posedge clk_cap); while (capture_assert_request);
+    release_fs = capture_fall_fs + 16 * capture_period_fs;
+    edge_fs = bus_rise_fs + ((release_fs - bus_rise_fs) / AHB_PERIOD_FS + edge_number) * AHB_PERIOD_FS;
+    read_check_at(address, edge_fs, data, id);
+    error = transfers[id].error;
+    capture_ready();
+  endtask
+
+  // rst_cap_n falls in each clk_cap cycle of a register write, from the one before its address
+  // phase to the one after it ends. The write is cleared whether it landed or not, and the
+  // registers read as after reset. History entries of earlier epochs are kept.
+  task automatic capture_crossing_sweep(bit [31:0] address);
+    int id;
+    int length;
+    bit error;
+    int errors;
+    bus_submit(address, 1'b1, 32'h3C3C_3C3C, 3'd2, id);
+    bus_finish(id);
+    length = int'((transfers[id].end_fs - transfers[id].start_fs) / capture_period_fs) + 2;
+    errors = 0;
+    for (int delay = 0; delay <= length; delay++) begin
+      write_register(TOP_SCRATCH, 32'h1111_0000 + 32'(delay));
+      write_register(port_address(delay % 4, PORT_LOCK_COUNT), 32'(delay + 9));
+      bus_submit(address, 1'b1, 32'(delay) ^ 32'h5A5A_A5A5, 3'd2, id);
+      while (bus_address_id != id && bus_data_id != id && !transfers[id].done) @(posedge clk_cap);
+      repeat (delay) @(posedge clk_cap);
+      capture_reset_read(TOP_SCRATCH, 1, error);
+      if (error) errors++;
+      bus_ready();
+      read_expect(address);
+      read_expect(port_address(delay % 4, PORT_LOCK_COUNT));
+      read_expect(port_address(delay % 4, PORT_SAMPLES));
+    end
+    note($sformatf("rst_cap_n in %0d cycles of a write to %h, %0d reads on the first edge after it ended in ERROR",
+                   length + 1, address, errors));
+  endtask
+
+  // Reads from each of the first five clk_ahb edges after rst_cap_n rises. The first three may end
+  // in ERROR and the later ones must be served.
+  task automatic capture_release_reads();
+    bit error;
+    string verdicts;
+    verdicts = "";
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      capture_reset_read(TOP_ID, edge_number, error);
+      verdicts = {verdicts, error ? " ERROR" : " OKAY"};
+    end
+    note($sformatf("reads from edges 1 to 5 after rst_cap_n rises:%s", verdicts));
+  endtask
+
+  // REFERENCE RESET ACROSS A SAMPLE'S CROSSING
+  // rst_ref_n falls on a falling edge of clk_cap, from the cycle before the one that holds the
+  // accepting clk_ref edge to the one after the hold register load, for 16 clk_ref cycles. A sample
+  // that loads the hold register by the third clk_cap edge after the fall is taken, and the sample
+  // in the first cycle after the reset must be.
+  task automatic reference_crossing_sweep();
+    longint arrival;
+    longint samples;
+    longint expected;
+    reference_interval = 0;
+    for (int offset = -1; offset <= 4; offset++) begin
+      reference_wait(8);
+      samples = delivered_samples;
+      arrival = capture_cycle + (reference_rise_fs + 2 * REFERENCE_PERIOD_FS - capture_rise_fs) / capture_period_fs;
+      reference_extra.push_back(reference_edge + 2);
+      while (capture_cycle < arrival + offset) @(posedge clk_cap);
+      @(negedge clk_cap);
+      reference_pin_falls();
+      repeat (16) @(posedge clk_ref);
+      @(negedge clk_cap);
+      reference_pin_rises();
+      reference_extra.push_back(reference_edge + 3);
+      reference_wait(6);
+      capture_wait(12);
+      expected = samples + (offset >= 0 ? 2 : 1);
+      require(delivered_samples == expected,
+              $sformatf("bench: rst_ref_n from cycle %0d of the crossing left %0d samples, expected %0d",
+                        offset, delivered_samples - samples, expected - samples));
+      for (int port = 0; port < 4; port++) read_expect(port_address(port, PORT_SAMPLES));
+      read_expect(port_address(offset & 3, PORT_STATUS));
+    end
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit error;
@@ -823,7 +919,41 @@
     crossing_reset_sweep(TOP_SCRATCH);
     crossing_reset_sweep(port_address(2, PORT_COMP));
     readback_all_settings();
+    for (int port = 0; port < 4; port++) read_servo_registers(port);
+
+    // reference reset in each cycle of a sample's crossing, with the servo running
+    start_servo_traffic(14);
+    wait_delivered(delivered_samples + 3);
+    reference_crossing_sweep();
+    readback_all_settings();
+    for (int port = 0; port < 4; port++) read_servo_registers(port);
+
+    // capture reset in each cycle of a register crossing, after the entries of epoch 1 are written
+    reference_schedule(14, 100_000, 2);
+    while (capture_cycle < capture_zero + 4096 + 200) @(posedge clk_cap);
+    reference_interval = 0;
+    capture_wait(20);
+    capture_crossing_sweep(port_address(1, PORT_COMP));
+    capture_release_reads();
+    readback_all_settings();
+    for (int port = 0; port < 4; port++) begin
+      read_servo_registers(port);
+      read_history(port, 1);
+    end
+    read_expect(TOP_SNAP_CMD);
+    snapshot_check(2, 0, 1'b0);
+
+    // capture reset while the entry of epoch 0 carries drift, with a receive event on every port in
+    // the first cycle after it, which stream 0 then holds
+    start_servo_traffic(14);
+    wait_delivered(delivered_samples + 4);
+    while (!model_p_active[0] || model_count[0][11:0] < 12'd100) @(posedge clk_cap);
+    capture_reset_pulse(16);
+    capture_ready();
+    bus_ready();
     all_ports_traffic(0, 0);
+    capture_wait(64);
+    for (int port = 0; port < 4; port++) snapshot_check(port, 0, 1'b1);
     capture_wait(16);
 
     scan_mode_resets();
@@ -1104,6 +1234,105 @@
     capture_wait(16);
   endtask
 
+  // SERVO STEP LATENCY
+  // Edge 1 is the clk_cap edge that loads the capture-side hold register, the third after the
+  // accepting clk_ref edge, which is where the specification starts its count. The figure is the
+  // number of the edge that starts the first cycle whose local time advances by the new step. The
+  // specification loads the step register at edge 7 and adds the new step after it, so the design
+  // is expected at 7 against the bound of 8.
+  localparam int STEP_LATENCY_LIMIT = 8;
+  int step_latency_worst = 0;
+  int step_latency_count = 0;
+
+  // With P at 0 the corrected transmit time at position 0 advances by the step and the entry's
+  // offset alone. Each sample's phase error equals the residual already in the entry, so the
+  // offset keeps its value and only the slope changes, by the change of I.
+  function automatic int step_change_edge(int port, longint hold_edge);
+    longint first;
+    longint last;
+    longint change;
+    bit signed [63:0] slope [longint];
+    bit signed [63:0] new_slope;
+    bit signed [63:0] old_slope;
+    first = hold_edge - 12;
+    last = hold_edge + 30;
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      if (!stamp_of_cycle[port].exists(cycle) || !stamp_of_cycle[port].exists(cycle + 1)) begin
+        fail($sformatf("port %0d has no response to the request of cycle %0d around a step change",
+                       port, cycle - capture_zero));
+        return -1;
+      end
+      slope[cycle] = $signed(stamp_of_cycle[port][cycle + 1] - stamp_of_cycle[port][cycle]);
+    end
+    old_slope = slope[first];
+    new_slope = slope[last];
+    if (new_slope - old_slope < 256 && old_slope - new_slope < 256) begin
+      fail($sformatf("port %0d corrected time advances by %0d/65536 ns a cycle before the sample and %0d after",
+                     port, old_slope, new_slope));
+      return -1;
+    end
+
+    // first cycle from which every advance is within rounding of the new one
+    change = last;
+    while (change > first && slope[change - 1] - new_slope <= 2 && new_slope - slope[change - 1] <= 2) change--;
+    if (change == first) begin
+      fail($sformatf("port %0d corrected time has no single change of slope near edge %0d", port, hold_edge));
+      return -1;
+    end
+    return int'(change - hold_edge + 1);
+  endfunction
+
+  task automatic servo_step_latency();
+    servo_settings_t settings;
+    longint pulse_edge;
+    longint arrival;
+    longint effect;
+    longint hold_edge;
+    bit [31:0] compensation [4];
+    int latency;
+    restart_capture(run_period_fs, '0, nominal_reference_step());
+    settings = default_settings();
+    settings.kp = 5'd30;
+    settings.ki = 5'd0;
+    settings.comp = crossing_compensation();
+    all_ports_traffic(100, 0);
+    transmit_position = '{default: 0};
+    for (int port = 0; port < 4; port++) begin
+      configure_servo(port, settings);
+      servo_enable(port, 1'b1);
+    end
+
+    // acquisition, then +40 ps into R and I
+    corner_sample(600, 80'd300 << 32);
+    corner_sample(1000, 80'd171_798_692);
+
+    stamp_record = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      do @(posedge clk_cap); while (capture_cycle + 200 < capture_zero + 1400 + 300 * index - 9);
+      plan_sample(1400 + 300 * index, pulse_edge, arrival, effect);
+      foreach (compensation[port])
+        compensation[port] = compensation_for(port, pulse_edge, arrival, 80'(model_r[port]));
+      sample_with(pulse_edge, effect + 40, compensation);
+      hold_edge = reference_accept_cycle + 3;
+      for (int port = 0; port < 4; port++) begin
+        latency = step_change_edge(port, hold_edge);
+        if (latency < 0) continue;
+        step_latency_count++;
+        if (latency > step_latency_worst) step_latency_worst = latency;
+        if (latency > STEP_LATENCY_LIMIT)
+          fail($sformatf("port %0d step changed at edge %0d after the hold register load, bound %0d",
+                         port, latency, STEP_LATENCY_LIMIT));
+      end
+      for (int port = 0; port < 4; port++) stamp_of_cycle[port].delete();
+    end
+    stamp_record = 1'b0;
+    transmit_position = '{default: -1};
+    all_ports_traffic(0, 0);
+    capture_wait(16);
+    require(step_latency_count > 0, "no servo step latency was measured");
+    $display("FIGURE step_latency %0d", step_latency_worst);
+  endtask
+
   // EPOCH BOUNDARIES
   localparam int OLD_ENTRIES [5] = '{1, 2, 33, 129, 200};
 
@@ -1280,6 +1509,8 @@
     $display("FIGURE tx_rate %0.4f", transmit_rate);
     $display("FIGURE stats_rate %0.4f", real'(total) / real'(window));
     $display("FIGURE cycles %0d", capture_cycle);
+    require(tx_latency_count > 0, "no transmit latency was measured");
+    $display("FIGURE tx_latency %0d", tx_latency_worst);
   endtask
 
   // VERDICT
@@ -1287,8 +1518,8 @@
     $display("%s: %0d transmit responses, %0d status cycles, %0d register reads, %0d history words, %0d snapshots, %0d transfers, %0d tracked",
              test_name, tally[TALLY_TX], tally[TALLY_PIN], tally[TALLY_READ], tally[TALLY_ENTRY], tally[TALLY_SNAPSHOT],
              tally[TALLY_BUS], tally[TALLY_TRACK]);
-    $display("%s: %0d reference samples accepted, %0d reached the partitions, %0d lost to a capture reset",
-             test_name, reference_accepted, delivered_samples, reference_lost);
+    $display("%s: %0d reference samples accepted, %0d reached the partitions, %0d lost to a capture reset, %0d to a reference reset",
+             test_name, reference_accepted, delivered_samples, reference_lost, reference_absorbed);
     if (tally[TALLY_TX] + tally[TALLY_READ] + tally[TALLY_SNAPSHOT] == 0) fail("nothing was judged");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
