@@ -4,8 +4,8 @@ Hornbill-TSU design review
 The plan was reviewed against the requirements by working concrete cases through it: area and pins against
 the floorplan, budgets across boundaries and corners, clocks, power, and the design's own hazards. Every fault
 that could be shown with a failing case is listed here with its fix and the test or run that covers it. Rows
-R-1 to R-11 come from the first review of the plan, and rows R-12 to R-16 from a second reading of the plan and
-the requirements.
+R-1 to R-11 come from the first review of the plan, rows R-12 to R-16 from a second reading of the plan and
+the requirements, and rows R-19 to R-21 from a reading of the signed-off design as an integrator would read it.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +144,31 @@ the requirements.
      - The tester holds every reset inactive while it shifts, so the top's shift constraints hold the reset
        pins at 1. Mode func keeps them as asynchronous inputs with the 1.2 ns bound.
      - flat timing in shift, scan shift simulation, run top-eco-1
+   * - R-19
+     - The minimum reset lengths named what each reset reaches but not the crossing it must clear. A
+       capture reset of 9 cycles can leave the register crossing's request synchronizer, which has no reset,
+       high into the first normal cycle, and a stale request then runs. The bench tried ``rst_cap_n`` at one
+       point of a register crossing and ``rst_ref_n`` only at toggle 0 and 1.
+     - low
+     - The specification derives each minimum from what it clears (11.2 ns for ``rst_cap_n``, 4 ``clk_ref``
+       cycles for ``rst_ref_n``) under the 16 cycles required. The interface states that epoch 0's entry is
+       written as zero during a capture reset, and when a sample accepted as ``rst_ref_n`` falls is taken.
+     - bench ``resets``: ``rst_cap_n`` in each cycle of a register crossing and ``rst_ref_n`` in each cycle of
+       a sample's crossing, each followed by an access or a sample in the first cycle after it
+   * - R-20
+     - The plan's size, about 26,000 cells per partition and 14,000 at the top, was below the first
+       synthesis at the narrowest drift width, so the floorplan and cell limits rested on an estimate.
+     - low
+     - The specification takes the planned size from the synthesis at ``DRIFT_BITS`` = 16: 32,559 and 18,198
+       cells synthesized, about 36,000 and 26,000 placed, 170,000 in all.
+     - synthesis reports, run hold-cells-1
+   * - R-21
+     - Hold repair adds 4,084 delay cells at the top, a sixth of its cells, and the top still ends at +3.8 ps
+       of hold. Scan links stitched across gated and ungated clock branches took 1,876 of them, three quarters
+       for the tree stage's 15 ps margin alone, and the statistics memories' write data, whose clock arrives
+       64 ps after the launching flip-flops, took 1,312.
+     - low
+     - Not applied to the signed-off base. For the next build: stitch chain links within one clock branch,
+       hang each statistics memory's clock pin on its write data's gated branch, and repair scan inputs to
+       5 ps at the tree stage, leaving the rest to the routed ECO.
+     - run hold-cells-1 (open)

@@ -417,14 +417,17 @@ Resets
      - Every capture-domain register returns to its reset value: time, cycle counter and servo of every port,
        port and top registers, correction pipes, result queues, statistics (every stream reads as cleared),
        snapshot registers and the capture side of both crossings. Transmit requests and receive events are
-       ignored while it is active. History memories keep their contents. No reference sample is taken from a
-       sample that crossed during the reset
+       ignored while it is active. History memories keep their contents, except epoch 0's entry, which is
+       written as zero while the reset is active. No reference sample is taken from a sample that crossed
+       during the reset
    * - ``rst_ahb_n``
      - The AHB slave and the fabric side of the register crossing return to idle. ``ahb_hreadyout`` is low. An
        access in flight is abandoned (see above). Capture-domain state is unchanged
    * - ``rst_ref_n``
      - The reference-side sample logic returns to idle and the capture side takes no sample until a new
-       ``ref_valid`` is accepted after the reset. Capture-domain state is unchanged
+       ``ref_valid`` is accepted after the reset. A sample accepted in the two ``clk_ref`` cycles after the pin
+       falls, before the synchronized reset acts, is taken only if it reaches the capture side's hold register
+       before the capture side's copy of the reset takes effect. Capture-domain state is unchanged
 
 The first clock cycle after each reset ends is a normal cycle: an AHB transfer, a transmit request, a receive
 event or a reference sample in that cycle is handled. One exception follows from the crossing: the fabric

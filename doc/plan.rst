@@ -433,7 +433,8 @@ longer than the 1.2 ns bound on the crossing.
 
 Servo step latency. Counted from the capture-side hold register: hold register (1), distribution register (2),
 partition input register with the local time latched (3), phase error (4), P and I (5), step sum (6), step
-register (7). The new step is used by the add after edge 7, within the bound of 8.
+register (7). The new step is used by the add after edge 7, within the bound of 8. The RTL asserts edge 7
+(``step_latency`` in ``tsu_servo``), and the bench measures it at the pins from the corrected transmit times.
 
 Statistics. Each ``tsu_stats`` has a two-entry input buffer (because ``res_ready`` and ``res_valid`` are both
 registered), then a three-stage pipe over two 128 x 64 1R1W memories: word A {max, min} and word B
