@@ -3,7 +3,7 @@ OUT := build/signoff
 
 .PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
     ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco layout-pictures \
-    cell-classes
+    cell-classes formal-mutant
 all: ci
 
 include flow/Makefile.flow
@@ -35,6 +35,10 @@ early: tsu_port-gplace hornbill_tsu-synth
 	signoff run signoff/hornbill_tsu.toml --early build/hornbill_tsu/1_synth.v --out $(OUT)/hornbill_tsu_early
 
 # OWN CHECKS
+# The top's surviving mutant (count_rx's reset value) against the design, by a bounded proof
+formal-mutant:
+	OUT=build/checks/formal formal/count_rx/run.sh
+
 xcheck:
 	scripts/xcheck.sh tsu_port
 	scripts/xcheck.sh hornbill_tsu
@@ -65,6 +69,7 @@ ci:
 	    "cases up to date" "$(MAKE) cases && git diff --exit-code tests/cases" \
 	    "bench, coverage and mutants" "$(MAKE) verify" \
 	    "four-state reset, RTL" "$(MAKE) xcheck" \
+	    "surviving mutant proved equivalent" "$(MAKE) formal-mutant" \
 	    "partition flow to global placement" "$(MAKE) ci-flow" \
 	    "partition scan shift" "scripts/scan_shift.sh tsu_port build/tsu_port/3_1_gplace.odb" \
 	    "four-state reset, partition netlist" "scripts/xcheck.sh tsu_port netlist" \
