@@ -80,6 +80,10 @@ ci:
 # Both levels from the committed sources to GDS, then the sign-off command on each level, the partition
 # first since the top's levels check reads its result, and the project's own checks on the final layouts.
 # RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
+# The release bars compare figures with the record, so the two never run together.
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD and RELEASE go in runs of their own: record first, then commit runs/signoff.csv and release)
+endif
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 # The grid is frozen for the 862.5 MHz revision, so power and IR drop run at its period too. Lvs joins the
 # partition's run, since the top takes a partition's power only from a run that names its GDS.
