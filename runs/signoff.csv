@@ -2,6 +2,8 @@ name,figure,value
 hornbill_tsu,bench_cycles,6516
 hornbill_tsu,bench_rx_rate,1
 hornbill_tsu,bench_stats_rate,4
+hornbill_tsu,bench_step_latency,7
+hornbill_tsu,bench_tx_latency,8
 hornbill_tsu,bench_tx_rate,1
 hornbill_tsu,cell_area_um2,3766.92
 hornbill_tsu,core_area_um2,74775.1
@@ -19,6 +21,8 @@ hornbill_tsu,wire_length_um,251703
 hornbill_tsu_eco,bench_cycles,6672
 hornbill_tsu_eco,bench_rx_rate,1
 hornbill_tsu_eco,bench_stats_rate,4
+hornbill_tsu_eco,bench_step_latency,7
+hornbill_tsu_eco,bench_tx_latency,8
 hornbill_tsu_eco,bench_tx_rate,1
 hornbill_tsu_eco,cell_area_um2,3766.92
 hornbill_tsu_eco,core_area_um2,74775.1
@@ -36,6 +40,8 @@ hornbill_tsu_eco,wire_length_um,251703
 tsu_port,bench_cycles,6516
 tsu_port,bench_rx_rate,1
 tsu_port,bench_stats_rate,4
+tsu_port,bench_step_latency,7
+tsu_port,bench_tx_latency,8
 tsu_port,bench_tx_rate,1
 tsu_port,cell_area_um2,5304.67
 tsu_port,core_area_um2,11809.8
@@ -52,6 +58,8 @@ tsu_port,wire_length_um,174704
 tsu_port_eco,bench_cycles,6672
 tsu_port_eco,bench_rx_rate,1
 tsu_port_eco,bench_stats_rate,4
+tsu_port_eco,bench_step_latency,7
+tsu_port_eco,bench_tx_latency,8
 tsu_port_eco,bench_tx_rate,1
 tsu_port_eco,cell_area_um2,5304.67
 tsu_port_eco,core_area_um2,11809.8
