@@ -184,3 +184,14 @@ the routed runs.
      - not run
      - 25,694 and 35,944, 4,084 and 2,242 hold cells
      - as top-eco-1
+   * - `release-1 <release-1.rst>`_
+     - both, both revisions
+     - 9ab1928
+     - ``signoff run --release`` on all four configurations, SIGNOFF PASS at each
+     - +23.9, +32.5; +5.05, +36.1
+     - 0
+     - +4.6, +3.8 (FF)
+     - 0
+     - 0
+     - as hold-cells-1
+     - 12,802 and 76,035 (die)
