@@ -195,3 +195,14 @@ the routed runs.
      - 0
      - as hold-cells-1
      - 12,802 and 76,035 (die)
+   * - `signoff-clean-2 <signoff-clean-2.rst>`_
+     - both, both revisions
+     - 891e951
+     - ``make signoff`` from a clean checkout in one run, base and revision, SIGNOFF PASS at all four, every step passed
+     - +23.9, +32.5; +5.05, +36.1
+     - 0
+     - +4.6, +3.8 (FF)
+     - 0
+     - 0
+     - as hold-cells-1
+     - 12,802 and 76,035 (die)

@@ -1,0 +1,68 @@
+Hornbill-TSU release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the block ``hornbill_tsu`` with its four ``tsu_port`` partitions, in two revisions: the base at
+830.08 MHz and the revision at 862.5 MHz, which differs from the base only in the threshold voltage of 150
+cells of the partition, in each of its four instances, and 23 cells of the top. Both revisions are built from this checkout by ``make signoff``, and their views by ``make handoff`` and
+``make handoff-eco`` (see the integration notes, section Views).
+
+Sign-off
+~~~~~~~~
+
+Every configuration gave SIGNOFF PASS under the release bars, ``signoff run --release`` (run release-1):
+``tsu_port`` and ``hornbill_tsu`` at 830.08 MHz, ``tsu_port_eco`` and ``hornbill_tsu_eco`` at 862.5 MHz.
+Nothing is pending. ``make signoff`` rebuilt both revisions from a clean checkout and passed every step
+(run signoff-clean-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 830.08 MHz
+     - 862.5 MHz
+   * - Setup slack at SS, partition and top
+     - +23.9 ps, +32.5 ps
+     - +5.05 ps, +36.1 ps
+   * - Hold slack at FF, partition and top
+     - +4.6 ps, +3.8 ps
+     - +4.6 ps, +3.8 ps
+   * - Flat timing across both levels, setup and hold
+     - +1.8 ps, +3.8 ps
+     - +5.0 ps, +3.8 ps
+   * - Static IR drop, partition and top
+     - 0.29%, 1.81%
+     - 0.30%, 1.85%
+   * - Power, workload at TT
+     - 136.9 mW
+     - 140.1 mW
+   * - Transmit response, servo step latency
+     - 8 and 7 cycles
+     - 8 and 7 cycles
+
+The revision's [frozen] check found no change in logic, ports, clock tree, placement, pins or outline.
+
+What the figures rest on
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Both memories have a typical Liberty view only, derated 10%. Timing on memory paths, power and IR drop are
+  estimates. The partition's worst hold path, +4.6 ps at FF, ends at a history memory.
+- DRC checks a draw of the die's 10 um windows at each run: 36 of the partition's 135 and 160 of the top's
+  800. Four more draws on each base layout were clean (run drc-seeds-1). Which windows the draws share is not
+  reported, so full coverage is not shown.
+- The top is timed in sign-off through the partition's Liberty views. Flat timing across both levels is the
+  project's own check, and it passes at both revisions.
+
+Known limits
+~~~~~~~~~~~~
+
+- Hold margins are thin: +3.8 ps at the top and +4.6 ps in the partition at FF, at both revisions. Setup in
+  the partition at 862.5 MHz is +5.0 ps.
+- A sixth of the top's cells are hold delay cells. The cause and the fixes to try are in run hold-cells-1.
+  None was applied, since the base is signed off.
+- One top-level mutant survives the bench, the reset value of ``count_rx``. A bounded formal proof
+  (``make formal-mutant``) shows it equivalent. A k-induction proof did not close.
+- The locked setup uncertainty of ``clk_cap``, 36.2 ps, is kept at 862.5 MHz, where 3% of the period would be
+  34.8 ps.

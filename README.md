@@ -7,58 +7,95 @@ each receive latency into per-stream minimum, maximum, sum and count. The block 
 level, `hornbill_tsu`, holding four copies of one hardened partition, `tsu_port`, for 830.08 MHz, with a
 second revision at 862.5 MHz reached by timing ECO.
 
-<img src="runs/pics/tsu_port_route.png" width="160" alt="routed tsu_port partition">
+<img src="runs/pics/hornbill_tsu_route.png" width="300" alt="routed hornbill_tsu top level">
 
-*The partition `tsu_port` after routing (run port-route-4): history memories on the west and east edges of
-the southern half, the logic above and between them.*
+*The top level after routing (run top-eco-1): the four partitions in a row, each under its two statistics
+memories, with the top's logic in the north strip coloured by unit. Pictures in `runs/pics` are drawn by
+`make layout-pictures`; unit colours of unnamed logic cells are inferred from their connections.*
 
-**Status: both revisions pass sign-off from a clean clone.** The base at 830.08 MHz gave SIGNOFF PASS at both
-levels, with every own check passing, from `make signoff` in a clean clone. The 862.5 MHz revision, reached by
-Vt swap rounds on the base databases, then gave SIGNOFF PASS at both levels with every own check passing,
-from `make signoff-eco` in the same clone (run signoff-clean-1, and eco-862-1 for the rounds). A single
-`make signoff` that runs both in one go has not yet run from a clean checkout. Figures come from the runs
-named, whose records in `runs/` give their commits.
+**Status: both revisions are signed off, and released as 1.0.** One `make signoff` from a clean checkout, with
+an empty `build/` and HOME, built both levels to GDS, gave SIGNOFF PASS at both levels of the base and of the
+862.5 MHz revision, and passed every own check and the hand-off views of both (run signoff-clean-2). The
+release bars, `signoff run --release`, then passed at all four (run release-1). Nothing is pending. The
+release is described in Hornbill-TSU release notes, and the hand-off in Hornbill-TSU integration notes. Figures
+come from the runs named, whose records in `runs/` give their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +23.9 ps, top +32.5 ps, routed and extracted | port-route-4, top-eco-1 |
-| Hold | 8 ps uncertainty, SS and FF | partition +4.6 ps, top +3.8 ps at FF | port-route-4, top-eco-1 |
+| Hold | 8 ps uncertainty, SS and FF | partition +4.6 ps (estimate, into a history memory), top +3.8 ps at FF | port-route-4, top-eco-1 |
 | Flat timing, both levels | as the top's constraints | func setup +1.8 ps (into the partitions), hold +3.8 ps, shift setup +945.9 ps; transmit boundary +13.9 ps in, +212.4 ps out | top-eco-1 |
-| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.0 ps, top +36.1 ps; hold +4.6 and +3.8 ps at FF | eco-862-1 |
+| Memory paths, flat (estimates) | as the top's constraints | setup +258.0 ps in, +258.9 ps out (+212.7 and +213.6 ps at 862.5 MHz); hold +4.6 ps in, +156.6 ps out | signoff-clean-2 |
+| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.0 ps, top +36.1 ps; hold +4.6 (estimate) and +3.8 ps at FF | eco-862-1 |
 | ECO changes | at most 3% of each level's instances, logic unchanged | 150 Vt swaps in the partition (0.42%), 23 at the top (0.09%); no cell moved or added, proved equivalent | eco-862-1 |
 | Flat timing at 862.5 MHz | as the top's constraints | func setup +5.0 ps (+12.6 ps into the partitions), hold +3.8 ps; transmit boundary +12.6 ps in | eco-862-1 |
-| Partition cells | about 26,000 | 35,944 placed and routed (30,822 without buffers) | port-route-4 |
-| Top cells | about 14,000 | 25,694 placed and routed (16,977 logic) | top-eco-1 |
-| All cells | about 118,000 | 169,470 placed (4 x 35,944 + 25,694), 139,701 logic | port-route-4, top-eco-1 |
+| Outline | partition at most 12,810 um2, block at most 76,040 um2 | 87.318 x 146.610 um (12,801.7 um2), 390.582 x 194.670 um (76,034.6 um2) | signoff-clean-2, release-1 |
+| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 35,944 placed and routed: 25,304 logic, 5,352 scan flip-flops, 653 clock tree, 2,242 hold, 2,368 other repair | hold-cells-1 |
+| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 25,694 placed and routed: 13,321 logic, 3,627 flip-flops, 895 clock tree, 4,084 hold, 3,226 other repair, 512 tie | hold-cells-1 |
+| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 169,470 placed (4 x 35,944 + 25,694) | hold-cells-1 |
 | Partition utilization | 53% | 53.6% placed, 57.2% routed | port-route-4 |
 | Block aspect | about 2:1 | 390.6 x 194.7 um (2.01:1) | top-route-2 |
 | Channels between partitions | at most 12 um | 10.31 um | top-route-2 |
 | SLVT share per level | at most 28% | partition 12.4%, top 9.3%; revision 12.8% and 9.4% | port-route-4, top-route-2, eco-862-1 |
 | Throughput per port | 1 receive and 1 transmit correction per cycle | rx_rate 1.0, tx_rate 1.0 | bench `workload` |
 | Statistics updates | 4 per cycle | stats_rate 4.0 | bench `workload` |
-| Transmit response | at most 10 cycles | 8 cycles | bench `tx_exact` |
-| Servo step latency | at most 8 cycles | 7 cycles (by design, specification section Top) | not measured |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.29%, top 1.63% (VDD) and 1.81% (VSS) from 25 bumps; revision at 862.5 MHz 0.30% and 1.85% | port-route-4, top-eco-1, eco-862-1 |
+| Transmit response | at most 10 cycles | 8 cycles at most over the workload run, at both revisions | bench `workload` (`bench_tx_latency`), RTL and netlists |
+| Servo step latency | at most 8 cycles | 7 cycles from the capture-side hold register, over 16 step changes | bench `servo`, RTL and netlists; RTL assertion `step_latency` in `tsu_servo` |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.29%, top 1.63% (VDD) and 1.81% (VSS) from 25 bumps; revision at 862.5 MHz 0.30% and 1.85% (estimates) | port-route-4, top-eco-1, eco-862-1 |
+| Power, workload run at TT | none stated | 136.9 mW, 140.1 mW for the revision (estimates) | signoff-clean-1 |
 | DRC, LVS | no error beyond a stock block's | partition 0 and pass, top 0 and pass | port-route-4, top-route-2 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 | CI at the freeze commit |
-| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | CI at the freeze commit |
+| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 (the survivor proved equivalent) | release-1 |
+| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | release-1 |
 
-One top-level mutant survives (`rtl/tsu_time.sv`, the reset value of the receive-side cycle count): it only
-changes the elapsed cycle seen by a receive event in the first cycle after reset, whose entry has zero drift,
-so no pin shows it. It is listed here as a known weakness of the bench.
+Both memories have only a typical Liberty view, which timing derates by 10%. Every timing figure on a path
+into or out of a memory is therefore an estimate, and so is the power, which adds an assumed 2.0 mW per
+history memory and 2.5 mW per statistics memory, and the IR drop that follows from it. The worst partition hold
+path ends at a history memory's enable. The top's worst paths, and the partition's worst setup paths, touch
+no memory.
+
+One top-level mutant survives the bench: bit 6 of the reset value of the receive side's cycle count in
+`rtl/tsu_time.sv` (`count_rx`). It changes the elapsed cycle of a receive event in the first cycle after
+reset, from 0 to 64, and that event always meets epoch 0's entry with zero drift, because the reset writes
+that entry as zero. A bench case with a nonzero-drift entry before a capture reset and a receive event in
+the first cycle after it does not kill it. We list it as an equivalent mutant: `make formal-mutant`
+(`formal/count_rx`) proves with SymbiYosys that a mutant time unit and receive pipe, beside the design's,
+give the same partition outputs. The proof is bounded (14 cycles from arbitrary states through a reset edge)
+and ends with every register of the mutant's pipe equal to the design's, from where equal inputs keep the
+outputs equal. A k-induction proof did not close in 15 minutes. The proof fails, as it should, on a mutant
+that changes the epoch bits and on a design whose reset entry has nonzero drift.
+
+## Cells by class
+
+From `make cell-classes` on the final layouts (run hold-cells-1). Hold repair adds a sixth of the top's cells:
+the scan links between flip-flops of the top, and the statistics memories' write data, take most of them. The
+cause and the fixes to try are in that run's record. The base was not rebuilt for them.
+
+| Class | `tsu_port` | `hornbill_tsu` |
+|---|---|---|
+| Logic | 25,304 | 13,321 |
+| Flip-flops (all scan in the partition) | 5,352 | 3,627 (3,611 scan) |
+| Clock gates | 25 | 29 |
+| Clock tree | 653 | 895 |
+| Hold delay cells and buffers | 2,242 | 4,084 |
+| Other repair buffers | 2,368 | 3,226 |
+| Tie cells | 0 | 512 |
+| Standard cells | 35,944 | 25,694 |
+| Tap cells | 1,683 | 1,905 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 5eba70d. The last changes before it came from the partition's timing
 (port-trials-4): the servo selects among precomputed sums last, and the correction pipes form the raw time
 over edges 2 and 3. From here on an RTL change needs a reason from a report, a review or a failing test, and
-the 862.5 MHz revision changes no logic.
+the 862.5 MHz revision changes no logic. The only later change is the assertion `step_latency` at the end of
+`tsu_servo`, which measures the servo's step latency in every RTL run. Synthesis ignores assertions, and the
+partition's synthesized netlist stayed byte for byte the same.
 
 ## What is needed
 
 The project builds from its own checkout with the tools installed on the machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`, default
-`/opt/orfs/flow`), OpenROAD, OpenSTA (`sta`, for flat timing), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
+`/opt/orfs/flow`), OpenROAD, OpenSTA (`sta`, for flat timing), Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout's Python module
 (`PYTHON_EXE`) and Python 3. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## How to build and test
@@ -69,7 +106,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tracking check, regenerates the directed cases and checks that they are
 committed unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset
-simulation on the RTL of both levels, builds `tsu_port` through global placement with the floorplan check,
+simulation on the RTL of both levels, the proof of the surviving mutant, builds `tsu_port` through global placement with the floorplan check,
 simulates scan shift through its four chains, repeats the reset simulation on its netlist, and runs
 `signoff run --early` on both levels. Open sign-off items, when there are any, stand in `signoff/pending` with their figures.
 
@@ -84,11 +121,14 @@ Other targets:
 | `make verify` | The bench, coverage and mutants on both levels, as CI runs them |
 | `make mutants` | The bench and its mutants on both levels |
 | `make tsu_port-final`, `make hornbill_tsu-final` | One level to GDS, the top on the partition's views (`make hornbill_tsu-views` first) |
-| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources, then the same for the 862.5 MHz revision (`make signoff-eco`). `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources, then the cell classes and the hand-off views, then the same for the 862.5 MHz revision (`make signoff-eco`). `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars |
 | `make eco`, `make signoff-eco` | The 862.5 MHz revision: Vt swap rounds on each level's base database, then its GDS and views in `build/LEVEL_eco/`; with `signoff-eco`, `signoff run` on `signoff/*_eco.toml` (bench from `make eco-bench`), the round table and 3% check (`scripts/eco_rounds.py`), flat timing at 862.5 MHz, scan shift and targets |
 | `make handoff-eco` | The revision's views in `build/handoff/eco/`, as `make handoff` writes the base's |
 | `make flat-timing` | Both levels' final netlists and parasitics in one `sta` session a mode and corner, with the transmit boundary and `clk_cap` arrivals per level |
 | `make handoff` | The block's views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode) in `build/handoff/base/` |
+| `make formal-mutant` | The bounded proof that the surviving top-level mutant is equivalent |
+| `make cell-classes` | Cells of both final layouts by class, in `build/checks/` |
+| `make layout-pictures` | The pictures in `runs/pics` from the final layouts, the revision's swaps marked |
 | `make xcheck`, `make xcheck-netlist` | Four-state reset simulation (Icarus) on the RTL or the synthesized netlists |
 | `make targets` | SLVT share per level, and the top's partition row, channels and aspect (`TARGETS_STAGE=6_final` for the final layouts) |
 | `make scan-shift` | Scan shift simulation through every chain of the placed partition and top |
@@ -107,7 +147,8 @@ A stage is rebuilt only when the content of its inputs changes. `build/` may be 
 | `flow/` | Synthesis settings, constraints by mode and the Tcl stages of each level |
 | `signoff/` | Sign-off configurations and the specification's locked limits |
 | `designs/` | Design descriptions read by `signoff` |
-| `doc/` | Specification, interface, design review and integration notes |
+| `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | The run table, a record of each run that decided something, and layout pictures |
+| `formal/` | Formal proofs, one folder each, with the script that runs it |
 | `eco/` | Test changes of the 862.5 MHz revision, as patches that `make eco-bench` applies to a copy of `tb/` |
 | `scripts/` | The project's own checks and small tools |
