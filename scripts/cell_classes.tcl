@@ -17,7 +17,11 @@ set rules {
     hold_delay  "hold repair, delay cells"    signal  {^HB}                 {^hold[0-9]+$}
     hold_buffer "hold repair, buffers"        signal  {^BUF}                {^hold[0-9]+$}
     repair      "port buffers"                signal  {^BUF}                {^(input|output)([0-9]+|_.+)$}
-    repair      "design repair"               signal  {^BUF}                {^(wire|fanout|load_slew|max_length|max_cap|place)[0-9]+$}
+    repair      "design repair, fanout"       signal  {^BUF}                {^fanout[0-9]+$}
+    repair      "design repair, slew"         signal  {^BUF}                {^load_slew[0-9]+$}
+    repair      "design repair, capacitance"  signal  {^BUF}                {^max_cap[0-9]+$}
+    repair      "design repair, wire length"  signal  {^BUF}                {^(wire|max_length)[0-9]+$}
+    repair      "design repair, placement"    signal  {^BUF}                {^place[0-9]+$}
     repair      "setup repair, buffers"       signal  {^BUF}                {^(rebuffer|split)[0-9]*$}
     repair      "setup repair, cloned gates"  signal  combinational         {^clone[0-9]+$}
     tie         "tie cells"                   any     {^TIE}                {.}

@@ -56,8 +56,15 @@ simulation_netlist() {
 echo "scan shift $level: $database"
 
 # CHAIN TABLE
-# Chains 4k to 4k+3 of the top run through partition u_port<k>, with the partition's own lengths
-report="build/$level/reports/3_scan_chains.rpt"
+# Chains 4k to 4k+3 of the top run through partition u_port<k>, with the partition's own lengths. The clock
+# tree stage stitches the chains again leaf by leaf, so a database from that stage on takes its report.
+chain_report() {
+    case "$(basename "$2")" in
+        3_*) echo "build/$1/reports/3_scan_chains.rpt" ;;
+        *) echo "build/$1/reports/4_scan_chains.rpt" ;;
+    esac
+}
+report="$(chain_report "$level" "$database")"
 [ -s "$report" ] || fail "missing $report"
 python3 tests/scan/scan_chains.py "$report" > "$out/chains.txt" || fail "cannot read $report"
 
@@ -67,7 +74,7 @@ plusargs=(+chains="$out/chains.txt")
 if [ "$level" = tsu_port ]; then
     defines+=(-DPARTITION)
 else
-    partition_report=build/tsu_port/reports/3_scan_chains.rpt
+    partition_report="$(chain_report tsu_port "$(latest_database tsu_port)")"
     [ -s "$partition_report" ] || fail "missing $partition_report"
     python3 tests/scan/scan_chains.py "$partition_report" > "$out/partition_chains.txt" \
         || fail "cannot read $partition_report"

@@ -91,10 +91,16 @@ export CTS_SKEW_WINDOW = 30
 # A BUFx4 there took 42 ps a step in driving the tree's root buffers, a BUFx24 about 25.
 export CTS_DELAY_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 5
+# Setup slack that every path into or out of a statistics memory keeps when its clock is taken higher up
+# the tree for hold. It leaves room for routing and for the 862.5 MHz revision's shorter period.
+export MEMORY_SETUP_GUARD = 100
 export SETUP_MARGIN = 10
 # With 10 ps kept, paths from gated to ungated leaves missed hold at FF by 4.2 ps once extracted. At
 # 20 ps, hold repair took 2,632 buffers where it had taken 378, and setup fell to -23 ps.
 export HOLD_MARGIN = 15
+# Scan inputs, whose links join flops of one leaf after the reorder, are repaired to this margin alone at
+# the tree stage and global route, and the routed ECO repairs the rest on extracted wires.
+export SCAN_HOLD_MARGIN = 5
 # The platform bars every *xp* cell. The HB delay cells are freed for hold repair alone.
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 

@@ -73,6 +73,11 @@ foreach iterm $sram_pins {
 global_connect
 detailed_placement
 
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+# The new links lengthen a few QN nets, so slew and load are repaired once more.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN)
+
 # PORT BUDGETS
 # The SDC is read again with the tree built, so that every port delay counts from the registers'
 # mean clock arrival.

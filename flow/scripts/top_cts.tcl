@@ -316,14 +316,16 @@ proc launching_flops {memory} {
     return [dict keys $flops]
 }
 
-# Each memory gets a leaf buffer of its own beside its clock pins, and is clocked with the flops that
-# drive its inputs, most of them behind a clock gate. Hung with a twin of the nearest register leaf's
-# buffer on its parent net, a memory came 50 to 100 ps after them, which left write hold to the repair
-# alone. The buffer is a root buffer, for the 50 fF of the two clock pins, and its input goes on the
-# leaf's parent net or one of the two nets above it, whichever brings the pins nearest the flops' mean
-# arrival. A net above is only taken with its driver within 60 um, since a longer wire up the tree
-# loaded the registers' own branches. Each buffer moves the others' arrivals, so all are chosen twice.
-# Leaves behind a clock gate are never reached from the root.
+# Each memory gets a leaf buffer of its own beside its clock pins, a root buffer for the 50 fF of the two
+# pins, fed by a tap buffer that sits beside the driver of the tree net it takes. That net is the parent
+# of the nearest register leaf or one of the five nets above it, the lowest that gives the memory's inputs
+# the hold slack that repair asks (HOLD_MARGIN and the 20 ps added below), or else the one with the best
+# hold slack, while every path into and out of the memory keeps MEMORY_SETUP_GUARD of setup slack. With
+# its clock at the launching flops' depth, the memory's 50 ps hold time left 20 to 60 ps of hold repair on
+# every write data bit. The tap keeps the long wire to the memory off the tree net: hung there directly
+# over 150 um, the memories' buffers loaded the upper tree and took the registers' skew from 33 to 97 ps
+# at SS. Each choice moves the others' slacks a little, so all are chosen twice. Leaves behind a clock
+# gate are never reached from the root, so the memories stay on ungated clocks.
 set memories {}
 foreach entry $memory_terms {
     lassign $entry iterm root
@@ -333,7 +335,6 @@ set register_by_name {}
 foreach pin $register_pins {
     dict set register_by_name [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
 }
-set reach [expr {60 * $dbu}]
 set hangs {}
 set count 0
 dict for {memory entries} $memories {
@@ -362,22 +363,33 @@ dict for {memory entries} $memories {
     }
     set twin [[$best getFirstOutput] getInst]
     set candidates [list [[$twin findITerm A] getNet]]
-    while {[llength $candidates] < 3} {
+    while {[llength $candidates] < 6} {
         set driver [[lindex $candidates end] getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
         set net [[[$driver getInst] findITerm A] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        lassign [$driver getAvgXY] found x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} break
+        if {[$net getFirstOutput] eq "NULL"} break
         lappend candidates $net
     }
-    set leaf [clock_buffer clkbuf_memory_[incr count] $::env(CTS_ROOT_BUFFER) $pin_x $pin_y [lindex $candidates 0]]
+    incr count
+    lassign [[[lindex $candidates 0] getFirstOutput] getAvgXY] found x y
+    set tap_net [clock_buffer clkbuf_memory_tap_$count [lindex $::env(CTS_BUFFERS) 0] $x $y [lindex $candidates 0]]
+    set tap [[$tap_net getFirstOutput] getInst]
+    set leaf [clock_buffer clkbuf_memory_$count $::env(CTS_ROOT_BUFFER) $pin_x $pin_y $tap_net]
     foreach entry $entries {
         [lindex $entry 0] connect $leaf
     }
-    dict set hangs $memory [list [[[$leaf getFirstOutput] getInst] findITerm A] \
-        [get_pins [$memory getName]/[[$iterm getMTerm] getName]] $candidates $launch [$twin getName]]
+    dict set hangs $memory [list [$tap findITerm A] [get_pins [$memory getName]/[[$iterm getMTerm] getName]] \
+        $candidates $launch [$twin getName]]
+}
+
+# Worst hold slack at a memory's inputs and worst setup slack at any of its pins, in ps
+proc memory_slacks {memory} {
+    set inputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"]
+    set inputs [lmap pin $inputs {if {[get_property $pin is_clock]} continue; set pin}]
+    set outputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == output"]
+    set hold [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_min}]]
+    set setup [tcl::mathfunc::min {*}[lmap pin [concat $inputs $outputs] {get_property $pin slack_max}]]
+    return [list $hold $setup]
 }
 for {set round 1} {$round <= 2} {incr round} {
     dict for {memory hang} $hangs {
@@ -386,6 +398,25 @@ for {set round 1} {$round <= 2} {incr round} {
         foreach net $candidates {
             $input disconnect
             $input connect $net
+            lassign [[$net getFirstOutput] getAvgXY] found x y
+            [$input getInst] setLocation $x $y
+            estimate_parasitics -placement
+            lassign [memory_slacks $memory] hold setup
+            set fits [expr {$setup >= $::env(MEMORY_SETUP_GUARD)}]
+            if {$choice eq "" || ($fits && !$choice_fits) || ($fits == $choice_fits && \
+                    ($fits ? $hold > $choice_hold : $setup > $choice_setup))} {
+                set choice $net
+                set choice_fits $fits
+                set choice_hold $hold
+                set choice_setup $setup
+            }
+            if {$fits && $hold >= $::env(HOLD_MARGIN) + 20.0} break
+        }
+        $input disconnect
+        $input connect $choice
+        lassign [[$choice getFirstOutput] getAvgXY] found x y
+        [$input getInst] setLocation $x $y
+        if {$round == 2} {
             estimate_parasitics -placement
             sta::worst_slack_cmd max
             set late {}
@@ -394,18 +425,10 @@ for {set round 1} {$round <= 2} {incr round} {
                     lappend late [expr {[dict get $corners $corner] - [mean_arrival $launch $clock $corner]}]
                 }
             }
-            set late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-            if {$choice eq "" || abs($late) < abs($choice_late)} {
-                set choice $net
-                set choice_late $late
-            }
-        }
-        $input disconnect
-        $input connect $choice
-        if {$round == 2} {
-            puts [format "%s on level %d of %d above the leaf %s, %+.1f ps from its %d launching flops" \
-                [$memory getName] [expr {[lsearch -exact $candidates $choice] + 1}] [llength $candidates] $twin \
-                $choice_late [llength $launch]]
+            puts [format "%s on level %d of %d above the leaf %s, %s ps from its %d launching flops at %s,\
+                hold %+.1f ps, setup %+.1f ps" [$memory getName] [expr {[lsearch -exact $candidates $choice] + 1}] \
+                [llength $candidates] $twin [join [lmap value $late {format %+.1f $value}] " "] [llength $launch] \
+                $::env(CORNERS) $choice_hold $choice_setup]
         }
     }
 }
@@ -504,6 +527,13 @@ puts "partitions against the top's registers after $count delay buffers on the $
     [lmap value $offsets {format %+.1f $value}] ps at $::env(CORNERS)"
 detailed_placement
 
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+# The new links lengthen a few QN nets, so slew and load are repaired once more.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+
 # PORT BUDGETS
 # With the tree built, the SDC is read again, so every port delay counts from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -517,7 +547,19 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 set_clock_uncertainty -hold 28.0 $memory_pins
+# Paths from the partitions' outputs took 313 hold cells here on estimated skew, and without them all of
+# their endpoints met hold at sign-off (run hold-cells-1), so their repair waits for the routed ECO on
+# extracted wires. The unset clears every hold exception through these pins, and the SDC sets none.
+set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == tsu_port"] -filter "direction == output"]
+set_false_path -hold -through $partition_outputs
+# Scan inputs are repaired to SCAN_HOLD_MARGIN only. Nearly every link now joins two flops of one leaf,
+# whose skew hardly changes from estimates to extraction, and the routed ECO repairs what is left.
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
+unset_path_exceptions -hold -through $partition_outputs
 unset_clock_uncertainty -hold $memory_pins
 set_dont_use $delay_cells
 global_connect

@@ -70,6 +70,10 @@ set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 note "after repair, with the old wires and new ones estimated: setup [format %.1f [sta::worst_slack -max]] ps,\
     hold [format %.1f [sta::worst_slack -min]] ps"
+# Hold on the partitions' outputs is repaired here alone, so a miss left by the repair stops the stage.
+if {[sta::worst_slack -min] < 0} {
+    error "hold still fails by [format %.1f [expr {-[sta::worst_slack -min]}]] ps after the ECO's repair"
+}
 
 # CHANGED INSTANCES
 set added {}

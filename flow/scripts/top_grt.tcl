@@ -37,7 +37,16 @@ if {[llength $memory_clock_pins] != 16} {
     error "expected 16 memory clock pins, found [llength $memory_clock_pins]"
 }
 set_clock_uncertainty -hold 28.0 $memory_clock_pins
+# As at the clock tree stage, paths from the partitions' outputs wait for the routed ECO, and scan inputs
+# are repaired to SCAN_HOLD_MARGIN only.
+set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == tsu_port"] -filter "direction == output"]
+set_false_path -hold -through $partition_outputs
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
+unset_path_exceptions -hold -through $partition_outputs
 unset_clock_uncertainty -hold $memory_clock_pins
 set_dont_use $delay_cells
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
