@@ -138,6 +138,9 @@ export ECO_HOLD_MARGIN = 5
 # Flat timing takes the partitions' inner clock paths at the early derate, where their timing views carry
 # them at the late one. Paths into the partitions lost up to 30 ps there, so the top keeps this much.
 export ECO_SETUP_MARGIN = 35
+# Paths out of the partitions, whose hold is repaired here alone, met hold by 5 ps in the top's own timing
+# but missed by 4.0 ps in flat timing. Their capturing flops get this much more hold uncertainty.
+export ECO_PARTITION_HOLD_EXTRA = 10
 
 # TIMING ECO ROUNDS
 # For the 862.5 MHz revision. At 35 ps, as in the ECO stage, flat timing still read scan_in[2] into u_port0

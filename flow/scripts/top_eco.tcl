@@ -65,7 +65,45 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -start_incremental
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
+# Flat timing reads hold on paths out of the partitions up to 9 ps worse than the partitions' timing views
+# do, so the flops that capture the partitions' outputs are repaired with ECO_PARTITION_HOLD_EXTRA ps more
+# hold uncertainty than the SDC's 8.
+set nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tsu_port"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+}
+set seen {}
+set capture_flops {}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(DFF|SDF)} [$master getName]]} {
+            dict set capture_flops [$inst getName] 1
+        } elseif {![$master isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set capture_clocks [lmap name [dict keys $capture_flops] {get_pins $name/CLK}]
+note "flops capturing the partitions' outputs: [llength $capture_clocks] clock pins"
+set_clock_uncertainty -hold [expr {8.0 + $::env(ECO_PARTITION_HOLD_EXTRA)}] $capture_clocks
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_clock_uncertainty -hold $capture_clocks
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 note "after repair, with the old wires and new ones estimated: setup [format %.1f [sta::worst_slack -max]] ps,\
