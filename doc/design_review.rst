@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 the floorplan, budgets across boundaries and corners, clocks, power, and the design's own hazards. Every fault
 that could be shown with a failing case is listed here with its fix and the test or run that covers it. Rows
 R-1 to R-11 come from the first review of the plan, rows R-12 to R-16 from a second reading of the plan and
-the requirements, and rows R-19 to R-21 from a reading of the signed-off design as an integrator would read it.
+the requirements, rows R-19 to R-21 from a reading of the signed-off design as an integrator would read it, and
+rows R-22 to R-28 from a review of the scan reorder and memory clock change for release 1.1, made by an engineer
+who had no part in it, on the change and the partition's trial databases.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +170,63 @@ the requirements, and rows R-19 to R-21 from a reading of the signed-off design 
        for the tree stage's 15 ps margin alone, and the statistics memories' write data, whose clock arrives
        64 ps after the launching flip-flops, took 1,312.
      - low
-     - Not applied to the signed-off base. For the next build: stitch chain links within one clock branch,
-       hang each statistics memory's clock pin on its write data's gated branch, and repair scan inputs to
-       5 ps at the tree stage, leaving the rest to the routed ECO.
-     - run hold-cells-1 (open)
+     - Release 1.1: the clock tree stage stitches every chain again leaf by leaf, each statistics memory's clock
+       is taken from the tree level that gives its inputs the best hold slack within a setup guard, and the
+       partitions' outputs are repaired for hold only in the routed ECO (rows R-22 to R-28).
+     - runs hold-cells-1, hold-cells-2
+   * - R-22
+     - The top's half of the change (memory clock level, partition outputs, the top's reorder) had not run when
+       it was reviewed. Skew trim runs before the memories are hung, so a memory branch higher up the tree
+       could push leaves outside ``CTS_SKEW_WINDOW`` with nothing to correct it. The first top trial did
+       exactly that: memory buffers hung on tree nets up to 150 um away took the registers' ``clk_cap`` skew
+       at the tree stage from 33.2 to 97.2 ps at SS.
+     - high
+     - Each memory's buffer is fed by a tap buffer placed beside the driver of the tree net that it takes,
+       so the long wire hangs on the tap and the tree net carries one more pin. The register skew then came
+       out at 33.0 ps at SS and 40.8 ps at FF. The top is built through routing and the ECO on the changed
+       partition before the change is kept.
+     - ``4_cts_clock.rpt`` of the top, run hold-cells-2 (sign-off skew at port registers, flat timing)
+   * - R-23
+     - The first reorder ranked each leaf by the mean place of its flops in the old order. Two leaves with close
+       ranks could sit at opposite ends of a 142 um stripe, so the partition's scan links grew from 9,166 to
+       27,057 um (longest 131.6 um), 33 nets broke the slew limit, and global route wire grew 7%.
+     - medium
+     - The chain walks to the nearest unvisited leaf, a leaf behind another clock gate counting 15 um farther,
+       and to the nearest flop inside a leaf. Slew and load are repaired once more after the reorder.
+     - stage log lines ``scan reorder`` (link length before and after), ``4_cts_summary.rpt`` (slew
+       violators), run hold-cells-2
+   * - R-24
+     - The partition's SRAM clock taken higher up the tree hung both SRAMs on a net that drives 35% of the
+       registers, through 22 and 24 um of wire. Those registers came 2 to 6 ps later, the tree's skew grew from
+       32.0 to 37.1 ps at SS, and the transmit boundary, the tight path at 862.5 MHz, lost about 3 ps.
+     - medium
+     - Withdrawn from the partition, whose SRAMs keep their buffer on the parent net of the nearest leaf and
+       their 160 hold cells. The top's memories take their net through a tap buffer (row R-22).
+     - ``4_cts_clock.rpt`` of the partition (skew 31.9 ps at SS, release 1.0 32.0 ps), run hold-cells-2
+   * - R-25
+     - The routed ECO now repairs the partitions' outputs for hold on its own, yet printed its result and went
+       on, so an endpoint that the repair left would first show at sign-off.
+     - low
+     - The ECO stage stops when hold at FF is still below zero after its repair.
+     - ``top_eco.tcl``, run hold-cells-2
+   * - R-26
+     - ``unset_path_exceptions -hold -through`` removes every hold exception through the partitions' outputs,
+       including any that an SDC might set.
+     - low
+     - The top's SDC sets none through those pins, which the stage's comment states. A later exception there
+       must move the repair's own exception to pins of its own.
+     - review of ``flow/hornbill_tsu/func.sdc``
+   * - R-27
+     - The chain order is no longer the one in ``3_scan_chains.rpt``, the scan shift check read only that
+       report, and the hand-off carried no chain order.
+     - low
+     - The clock tree stage writes ``4_scan_chains.rpt``, the scan shift check reads the report of the stage
+       that its database comes from, and the hand-off views include both levels' chain order. The shift check
+       still uses lengths and inversion alone and shifts through the netlist itself.
+     - ``make signoff`` steps partition and top scan shift, ``make hornbill_tsu-handoff``
+   * - R-28
+     - The first top comment on the partitions' outputs said that their paths met hold by 15 ps or more once
+       extracted, where run hold-cells-1 counts 24 of 313 under 15 ps, from estimates without their cells.
+     - low
+     - The comment quotes the run record.
+     - ``top_cts.tcl``

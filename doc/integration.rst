@@ -35,6 +35,10 @@ the 862.5 MHz revision into ``build/handoff/eco/``, each with a SHA256SUMS file 
    * - Constraints
      - ``hornbill_tsu_func.sdc``, ``hornbill_tsu_shift.sdc``
      - The block's own constraints by mode, func at the revision's period
+   * - Scan chains
+     - ``hornbill_tsu_scan_chains.rpt``, ``tsu_port_scan_chains.rpt``
+     - Each chain's flip-flops from scan in to scan out, as the clock tree stage stitched them. The
+       partition's chains 0 to 3 are chains 4k to 4k+3 of instance ``u_port<k>``
 
 Both revisions are signed off, and both sets of views come from the databases that passed. Timing on paths
 into and out of the memories rests on their typical-only views, derated 10%, and the block's power includes
@@ -115,6 +119,8 @@ Scan has 20 chains at the block pins, four per partition and four in the top (tw
 ``clk_ahb``, one ``clk_ref``). ``scan_mode`` replaces each synchronized reset with its pin, and ``scan_en``
 selects the shift path and opens every clock gate. Chains invert, since the scan flip-flops have only an
 inverted output.
+Inside each chain the flip-flops are ordered leaf by leaf of the clock tree, so the order in the hand-off
+files is the one to use for pattern mapping. It is not the order of placement.
 
 Power
 -----

@@ -1,10 +1,51 @@
 Hornbill-TSU release notes
 ==========================
 
+Release 1.1 (candidate)
+-----------------------
+
+Release 1.1 takes most of the hold cells out of both levels without easing any target. The RTL, the bench,
+the constraints and the floorplan are those of release 1.0. The clock tree stage of both levels stitches
+every scan chain again leaf by leaf of the clock tree, the top's statistics memories take their clock from
+the tree level that their write data asks, through a tap buffer, and hold on the partitions' outputs is
+repaired on the routed, extracted database only (run hold-cells-2, design review rows R-22 to R-28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 candidate
+   * - Hold cells, partition and top
+     - 2,242 and 4,084
+     - 799 and 1,175
+   * - Standard cells, partition and top
+     - 35,944 and 25,694
+     - 34,561 and 23,176
+   * - Setup slack at SS, partition and top, 830.08 MHz
+     - +23.9 ps, +32.5 ps
+     - +21.4 ps, +34.8 ps
+   * - Setup slack at SS, partition and top, 862.5 MHz
+     - +5.05 ps, +36.1 ps
+     - +5.2 ps, +47.2 ps
+   * - Hold slack at FF, partition and top
+     - +4.6 ps, +3.8 ps
+     - +6.8 ps, +5.0 ps
+   * - Flat timing, setup and hold, 830.08 and 862.5 MHz
+     - +1.8 and +5.0 ps, +3.8 ps
+     - +18.7 and +5.2 ps, +3.9 ps
+   * - Power, workload at TT, 830.08 and 862.5 MHz (estimates)
+     - 136.9 and 140.1 mW
+     - 137.7 and 140.8 mW
+
+Every configuration gave SIGNOFF PASS on the working build at the commit named in run hold-cells-2, and
+every own check passed there. The release itself rests on one clean ``make signoff RECORD=1`` and a
+``signoff run`` under the release bars, which have not been run yet. Until then release 1.0 stands.
+
 Release 1.0
 -----------
 
-Release 1.0 is the block ``hornbill_tsu`` with its four ``tsu_port`` partitions, in two revisions: the base at
+Release 1.0 is commit 7587542, from which it still builds with ``make signoff``. It is the block ``hornbill_tsu`` with its four ``tsu_port`` partitions, in two revisions: the base at
 830.08 MHz and the revision at 862.5 MHz, which differs from the base only in the threshold voltage of 150
 cells of the partition, in each of its four instances, and 23 cells of the top. Both revisions are built from this checkout by ``make signoff``, and their views by ``make handoff`` and
 ``make handoff-eco`` (see the integration notes, section Views).
@@ -61,7 +102,7 @@ Known limits
 - Hold margins are thin: +3.8 ps at the top and +4.6 ps in the partition at FF, at both revisions. Setup in
   the partition at 862.5 MHz is +5.0 ps.
 - A sixth of the top's cells are hold delay cells. The cause and the fixes to try are in run hold-cells-1.
-  None was applied, since the base is signed off.
+  None was applied to release 1.0. Release 1.1 applies them.
 - One top-level mutant survives the bench, the reset value of ``count_rx``. A bounded formal proof
   (``make formal-mutant``) shows it equivalent. A k-induction proof did not close.
 - The locked setup uncertainty of ``clk_cap``, 36.2 ps, is kept at 862.5 MHz, where 3% of the period would be

@@ -206,3 +206,14 @@ the routed runs.
      - 0
      - as hold-cells-1
      - 12,802 and 76,035 (die)
+   * - `hold-cells-2 <hold-cells-2.rst>`_
+     - both, both revisions
+     - aa14dd4
+     - hold cell recovery, both levels rebuilt to GDS and signed off in the working build, SIGNOFF PASS at all four
+     - +21.4, +34.8; +5.2, +47.2
+     - 0
+     - +6.8, +5.0 (FF)
+     - 0
+     - 0
+     - 34,561 and 23,176, 799 and 1,175 hold cells
+     - 12,802 and 76,035 (die)

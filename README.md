@@ -13,36 +13,38 @@ second revision at 862.5 MHz reached by timing ECO.
 memories, with the top's logic in the north strip coloured by unit. Pictures in `runs/pics` are drawn by
 `make layout-pictures`; unit colours of unnamed logic cells are inferred from their connections.*
 
-**Status: both revisions are signed off, and released as 1.0.** One `make signoff` from a clean checkout, with
-an empty `build/` and HOME, built both levels to GDS, gave SIGNOFF PASS at both levels of the base and of the
-862.5 MHz revision, and passed every own check and the hand-off views of both (run signoff-clean-2). The
-release bars, `signoff run --release`, then passed at all four (run release-1). Nothing is pending. The
-release is described in Hornbill-TSU release notes, and the hand-off in Hornbill-TSU integration notes. Figures
-come from the runs named, whose records in `runs/` give their commits.
+**Status: release 1.0 (commit 7587542) is signed off. This checkout is the release 1.1 candidate, which takes
+most hold cells out of both levels.** In the working build of run hold-cells-2, both levels of the base and of
+the 862.5 MHz revision gave SIGNOFF PASS, and flat timing, scan shift, the four-state reset simulation, the
+targets, the bump sources, the ECO round table and the hand-off views passed. The release run, one clean
+`make signoff RECORD=1` followed by the release bars (`RELEASE=1`), has not been run on this checkout yet.
+Release 1.0 was built that way (runs signoff-clean-2 and release-1). The release is described in Hornbill-TSU
+release notes, and the hand-off in Hornbill-TSU integration notes. Figures come from the runs named, whose
+records in `runs/` give their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +23.9 ps, top +32.5 ps, routed and extracted | port-route-4, top-eco-1 |
-| Hold | 8 ps uncertainty, SS and FF | partition +4.6 ps (estimate, into a history memory), top +3.8 ps at FF | port-route-4, top-eco-1 |
-| Flat timing, both levels | as the top's constraints | func setup +1.8 ps (into the partitions), hold +3.8 ps, shift setup +945.9 ps; transmit boundary +13.9 ps in, +212.4 ps out | top-eco-1 |
-| Memory paths, flat (estimates) | as the top's constraints | setup +258.0 ps in, +258.9 ps out (+212.7 and +213.6 ps at 862.5 MHz); hold +4.6 ps in, +156.6 ps out | signoff-clean-2 |
-| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.0 ps, top +36.1 ps; hold +4.6 (estimate) and +3.8 ps at FF | eco-862-1 |
-| ECO changes | at most 3% of each level's instances, logic unchanged | 150 Vt swaps in the partition (0.42%), 23 at the top (0.09%); no cell moved or added, proved equivalent | eco-862-1 |
-| Flat timing at 862.5 MHz | as the top's constraints | func setup +5.0 ps (+12.6 ps into the partitions), hold +3.8 ps; transmit boundary +12.6 ps in | eco-862-1 |
+| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +21.4 ps, top +34.8 ps, routed and extracted | hold-cells-2 |
+| Hold | 8 ps uncertainty, SS and FF | partition +6.8 ps (estimate, into a history memory), top +5.0 ps at FF | hold-cells-2 |
+| Flat timing, both levels | as the top's constraints | func setup +18.7 ps (into the partitions), hold +3.9 ps (out of the partitions), shift setup +938.8 ps; transmit boundary +30.8 ps in, +225.4 ps out | hold-cells-2 |
+| Memory paths, flat (estimates) | as the top's constraints | setup +322.7 ps in, +349.2 ps out (+277.4 and +303.9 ps at 862.5 MHz); hold +6.8 ps in, +109.9 ps out | hold-cells-2 |
+| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.2 ps, top +47.2 ps; hold +6.8 and +5.0 ps at FF | hold-cells-2 |
+| ECO changes | at most 3% of each level's instances, logic unchanged | 114 Vt swaps in the partition (0.33%), 18 at the top (0.08%); no cell moved or added, proved equivalent | hold-cells-2 |
+| Flat timing at 862.5 MHz | as the top's constraints | func setup +5.2 ps (+26.4 ps into the partitions), hold +3.9 ps; transmit boundary +79.4 ps in | hold-cells-2 |
 | Outline | partition at most 12,810 um2, block at most 76,040 um2 | 87.318 x 146.610 um (12,801.7 um2), 390.582 x 194.670 um (76,034.6 um2) | signoff-clean-2, release-1 |
-| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 35,944 placed and routed: 25,304 logic, 5,352 scan flip-flops, 653 clock tree, 2,242 hold, 2,368 other repair | hold-cells-1 |
-| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 25,694 placed and routed: 13,321 logic, 3,627 flip-flops, 895 clock tree, 4,084 hold, 3,226 other repair, 512 tie | hold-cells-1 |
-| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 169,470 placed (4 x 35,944 + 25,694) | hold-cells-1 |
-| Partition utilization | 53% | 53.6% placed, 57.2% routed | port-route-4 |
+| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 34,561 placed and routed: 25,304 logic, 5,352 scan flip-flops, 653 clock tree, 799 hold, 2,428 other repair | hold-cells-2 |
+| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 23,176 placed and routed: 13,321 logic, 3,627 flip-flops, 1,146 clock tree, 1,175 hold, 3,366 other repair, 512 tie | hold-cells-2 |
+| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 161,420 placed (4 x 34,561 + 23,176) | hold-cells-2 |
+| Partition utilization | 53% | 53.6% placed, 56.0% routed | port-route-4, hold-cells-2 |
 | Block aspect | about 2:1 | 390.6 x 194.7 um (2.01:1) | top-route-2 |
 | Channels between partitions | at most 12 um | 10.31 um | top-route-2 |
-| SLVT share per level | at most 28% | partition 12.4%, top 9.3%; revision 12.8% and 9.4% | port-route-4, top-route-2, eco-862-1 |
+| SLVT share per level | at most 28% | partition 13.0%, top 10.3%; revision 13.3% and 10.3% | hold-cells-2 |
 | Throughput per port | 1 receive and 1 transmit correction per cycle | rx_rate 1.0, tx_rate 1.0 | bench `workload` |
 | Statistics updates | 4 per cycle | stats_rate 4.0 | bench `workload` |
 | Transmit response | at most 10 cycles | 8 cycles at most over the workload run, at both revisions | bench `workload` (`bench_tx_latency`), RTL and netlists |
 | Servo step latency | at most 8 cycles | 7 cycles from the capture-side hold register, over 16 step changes | bench `servo`, RTL and netlists; RTL assertion `step_latency` in `tsu_servo` |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.29%, top 1.63% (VDD) and 1.81% (VSS) from 25 bumps; revision at 862.5 MHz 0.30% and 1.85% (estimates) | port-route-4, top-eco-1, eco-862-1 |
-| Power, workload run at TT | none stated | 136.9 mW, 140.1 mW for the revision (estimates) | signoff-clean-1 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.29%, top 1.81% from 25 bumps; revision at 862.5 MHz 0.30% and 1.86% (estimates) | hold-cells-2 |
+| Power, workload run at TT | none stated | 137.7 mW, 140.8 mW for the revision (estimates) | hold-cells-2 |
 | DRC, LVS | no error beyond a stock block's | partition 0 and pass, top 0 and pass | port-route-4, top-route-2 |
 | Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 (the survivor proved equivalent) | release-1 |
 | Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | release-1 |
@@ -66,21 +68,23 @@ that changes the epoch bits and on a design whose reset entry has nonzero drift.
 
 ## Cells by class
 
-From `make cell-classes` on the final layouts (run hold-cells-1). Hold repair adds a sixth of the top's cells:
-the scan links between flip-flops of the top, and the statistics memories' write data, take most of them. The
-cause and the fixes to try are in that run's record. The base was not rebuilt for them.
+From `make cell-classes` on the final layouts. Release 1.1 took most hold cells out of both levels (run
+hold-cells-2): the clock tree stage stitches each scan chain again leaf by leaf, the top's statistics
+memories take their clock from higher up the tree, and hold on the partitions' outputs is repaired after
+routing. The top's clock tree grew by 251 buffers, nearly all from its skew trim, which met a different tree
+on the new placement.
 
-| Class | `tsu_port` | `hornbill_tsu` |
-|---|---|---|
-| Logic | 25,304 | 13,321 |
-| Flip-flops (all scan in the partition) | 5,352 | 3,627 (3,611 scan) |
-| Clock gates | 25 | 29 |
-| Clock tree | 653 | 895 |
-| Hold delay cells and buffers | 2,242 | 4,084 |
-| Other repair buffers | 2,368 | 3,226 |
-| Tie cells | 0 | 512 |
-| Standard cells | 35,944 | 25,694 |
-| Tap cells | 1,683 | 1,905 |
+| Class | `tsu_port` 1.0 | `tsu_port` 1.1 | `hornbill_tsu` 1.0 | `hornbill_tsu` 1.1 |
+|---|---|---|---|---|
+| Logic | 25,304 | 25,304 | 13,321 | 13,321 |
+| Flip-flops (all scan in the partition) | 5,352 | 5,352 | 3,627 (3,611 scan) | 3,627 (3,611 scan) |
+| Clock gates | 25 | 25 | 29 | 29 |
+| Clock tree | 653 | 653 | 895 | 1,146 |
+| Hold delay cells and buffers | 2,242 | 799 | 4,084 | 1,175 |
+| Other repair buffers | 2,368 | 2,428 | 3,226 | 3,366 |
+| Tie cells | 0 | 0 | 512 | 512 |
+| Standard cells | 35,944 | 34,561 | 25,694 | 23,176 |
+| Tap cells | 1,683 | 1,683 | 1,905 | 1,905 |
 
 ## RTL freeze
 
@@ -128,6 +132,7 @@ Other targets:
 | `make handoff` | The block's views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode) in `build/handoff/base/` |
 | `make formal-mutant` | The bounded proof that the surviving top-level mutant is equivalent |
 | `make cell-classes` | Cells of both final layouts by class, in `build/checks/` |
+| `make tsu_port-hold-trace`, `make hornbill_tsu-hold-trace` | Every hold cell of a level traced to its start and end points at FF, grouped by class, with the slack its endpoints would have without it (`TRACE_STAGE=4_cts` for another stage), in `build/LEVEL/reports/` |
 | `make layout-pictures` | The pictures in `runs/pics` from the final layouts, the revision's swaps marked |
 | `make xcheck`, `make xcheck-netlist` | Four-state reset simulation (Icarus) on the RTL or the synthesized netlists |
 | `make targets` | SLVT share per level, and the top's partition row, channels and aspect (`TARGETS_STAGE=6_final` for the final layouts) |
