@@ -12,7 +12,8 @@ Trace
 
 ``make LEVEL-hold-trace`` (``scripts/hold_trace.tcl``) times every hold cell's worst FF hold path, classes its
 start and end, and estimates the slack that each endpoint would have without its hold cells. On release
-1.0's partition, with its extracted parasitics:
+1.0's partition, rebuilt here from commit 7587542 with the same cell count and slacks, with its extracted
+parasitics:
 
 ::
 
@@ -23,7 +24,7 @@ start and end, and estimates the slack that each endpoint would have without its
     partition flip-flop  flip-flop D                   206       740      27.4       73        379
     partition flip-flop  memory write data             115       128      42.6      127          1
     partition flip-flop  memory address                 26        16      31.8       11          5
-    input port           flip-flop SI, SE                6         7                  3          3
+    input port           flip-flop SI and SE             6         7                  3          3
     partition flip-flop  memory chip enable              1         1      33.7        0          0
     Total                                             2242      2786                1195       1297
 
@@ -228,18 +229,21 @@ What is open
 - Other repair buffers went up, 60 in the partition and 140 at the top, and none were removed. By cause, the
   partition's 2,428 are 459 port buffers, 678 fanout, 479 slew, 236 wire length and 576 setup repair; the top's
   3,366 are 812 port buffers, 188 fanout, 13 slew, 1,441 wire length and 912 placement repair. Nearly all of
-  the top's wire length buffers (813 of 1,441 here; release 1.0's global route added 852 other repair buffers) come from global route's repair with
-  ``MAX_WIRE_LENGTH`` on routed lengths. In the partition, 476 buffers make the ``scan_en`` tree for 5,377
+  the top's wire length buffers (813 of 1,441 here, and 852 other repair buffers in release 1.0) come from
+  global route's repair with ``MAX_WIRE_LENGTH`` on routed lengths. In the partition, 476 buffers make the ``scan_en`` tree for 5,377
   loads, twice what a tree of fanout 24 needs. Both are candidates for over-repair, and neither was tested.
 - The top's clock tree grew by 251 buffers, nearly all from its skew trim (295 leaf buffers against 55), on
   a tree that the builder made from the new placement, before any of the top's own changes acted. Power at
   the top rose 0.7 mW (0.5%). The extra clock buffers are the likely cause, which was not measured.
-- 142 hold cells at the top sit between input ports and the partitions' inputs, and their endpoints would meet
-  hold without them by 0 to 15 ps: they are the 15 ps tree-stage margin. Balancing the partitions at FF
-  (suggested by run hold-cells-1) was not tried: the partitions are 17.7 ps late at FF and 7 ps early at SS,
-  and moving them 18 ps earlier would take the same from flat setup into the partitions.
+- 142 hold cells at the top sit between input ports and the partitions' inputs. None of their endpoints
+  would fail without them, and 121 would pass by less than 15 ps, so the 15 ps tree-stage margin placed them.
+  Balancing the partitions at FF (suggested by run hold-cells-1) was not tried. The partitions are 17.7 ps
+  late at FF and 7 ps early at SS, and moving them 18 ps earlier would take about as much from flat setup
+  into the partitions, now +18.7 ps.
 - ``u_stats3.u_mem_b`` found no tree level with enough hold slack within the six it may take.
 - The partition's history memories keep 160 hold cells, all needed (review row R-24).
 - The chain order is not compared with a report by any check. The scan shift check uses lengths and
   inversion, and shifts through the netlist.
-
+- The ECO stage's new stop on hold below zero after its repair was not seen to fail. The reorder stopped, as
+  it should, on a chain report with two flops swapped, and the hold trace on a hold cell without an endpoint
+  and on a missing or broken SPEF.
