@@ -231,7 +231,13 @@ What is open
   3,366 are 812 port buffers, 188 fanout, 13 slew, 1,441 wire length and 912 placement repair. Nearly all of
   the top's wire length buffers (813 of 1,441 here, and 852 other repair buffers in release 1.0) come from
   global route's repair with ``MAX_WIRE_LENGTH`` on routed lengths. In the partition, 476 buffers make the ``scan_en`` tree for 5,377
-  loads, twice what a tree of fanout 24 needs. Both are candidates for over-repair, and neither was tested.
+  loads, twice what a tree of fanout 24 needs. Both are candidates for over-repair. One trial reran only the
+  top's global route stage with ``MAX_WIRE_LENGTH`` at 1,000 um there. It added 49 wire length buffers in
+  place of 813, and 788 fewer standard cells in all. Setup at that stage was +12.9 ps (+11.1 ps with the
+  repair), no slew or capacitance violator was reported, and the worst slew at a partition input pin was
+  275 ps at SS (232 ps with the repair), within the 320 ps limit. The partitions' views carry no slew limit on
+  their pins, which is why the stage repairs by length. The trial was not routed or signed off, and nothing
+  was changed.
 - The top's clock tree grew by 251 buffers, nearly all from its skew trim (295 leaf buffers against 55), on
   a tree that the builder made from the new placement, before any of the top's own changes acted. Power at
   the top rose 0.7 mW (0.5%). The extra clock buffers are the likely cause, which was not measured.
