@@ -18,10 +18,10 @@ most hold cells out of both levels.** In the working build of run hold-cells-2, 
 the 862.5 MHz revision gave SIGNOFF PASS, and flat timing, scan shift, the four-state reset simulation, the
 targets, the bump sources, the ECO round table and the hand-off views passed. The release run, one clean
 `make signoff RECORD=1` followed by the release bars (`RELEASE=1`), has not been run on this checkout yet.
-Release 1.0 was built that way (runs signoff-clean-2 and release-1). One own item stands in `signoff/pending`: the
-other repair buffers are classed by cause, but their over-repair is not removed yet. The release is described in Hornbill-TSU
-release notes, and the hand-off in Hornbill-TSU integration notes. Figures come from the runs named, whose
-records in `runs/` give their commits.
+Release 1.0 was built that way (runs signoff-clean-2 and release-1). One own item stands in
+`signoff/pending`: the other repair buffers are classed by cause, but their over-repair is not removed yet.
+The release is described in Hornbill-TSU release notes, and the hand-off in Hornbill-TSU integration notes.
+Figures come from the runs named, whose records in `runs/` give their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
