@@ -530,8 +530,7 @@ detailed_placement
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # The new links lengthen a few QN nets, so slew and load are repaired once more.
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
-    -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
 # PORT BUDGETS

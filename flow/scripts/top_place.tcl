@@ -6,10 +6,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # REPAIR
-# The partitions' pins carry no slew limit, so broadcast nets are kept short by length instead. The
-# margins leave room for the moves of detailed placement.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
-    -cap_margin $::env(CAP_MARGIN)
+# By slew and load only. The partition's timing views give its pins the cells' slew limit, so broadcast
+# nets need no length limit. The margins leave room for the moves of detailed placement.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_connect
 
 # DETAILED PLACEMENT

@@ -80,6 +80,26 @@ if {$found != 3} {
     error "$lib: expected nom_voltage and the VDD and VSS pins, rewrote $found"
 }
 
+# SLEW LIMIT
+# write_timing_model gives the pins no slew limit, so nothing at the level above would bound the slew
+# into an input, which drives a port buffer inside, or the load on an output, which one drives. Every
+# signal pin takes the standard cells' default_max_transition of this corner. The level above then
+# repairs the nets at these pins by slew, and sign-off checks them.
+set cell_lib [lsearch -inline -glob $libs *SEQ_*.lib]
+set file [open $cell_lib]
+set cell_text [read $file]
+close $file
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $cell_text -> max_slew]} {
+    error "$cell_lib: no default_max_transition"
+}
+set signal_pins [regexp -all {\n\s*pin\("[^"]+"\) \{\n\s*direction : (input|output);} $text]
+set limited [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : (?:input|output);)} $text \
+    "\\1\n\\2  max_transition : $max_slew;" text]
+if {$limited == 0 || $limited != $signal_pins} {
+    error "$lib: gave max_transition to $limited of $signal_pins signal pins"
+}
+puts "max_transition $max_slew on $limited signal pins"
+
 # CLOCK TREE PATH
 # With no tree yet, the clock port drives every flop, and write_timing_model takes the bare net's delay
 # (over 600 ps at SS) as insertion, which the top then takes off every output arc. Until the partition
