@@ -7,7 +7,8 @@ that could be shown with a failing case is listed here with its fix and the test
 R-1 to R-11 come from the first review of the plan, rows R-12 to R-16 from a second reading of the plan and
 the requirements, rows R-19 to R-21 from a reading of the signed-off design as an integrator would read it, and
 rows R-22 to R-28 from a review of the scan reorder and memory clock change for release 1.1, made by an engineer
-who had no part in it, on the change and the partition's trial databases.
+who had no part in it, on the change and the partition's trial databases, and rows R-29 to R-35 from a review of the partition's scan enable
+tree, made the same way on the change and a trial of the partition's placement stage.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +231,49 @@ who had no part in it, on the change and the partition's trial databases.
      - low
      - The comment quotes the run record.
      - ``top_cts.tcl``
+   * - R-29
+     - A clock gate's SE pin tied low, or left floating, passed the scan enable tree's check, which counted
+       only the pins found on the net at the start.
+     - medium
+     - The tree script counts the SE pins of every scan flip-flop and clock gate in the design and stops
+       unless the port buffer's net drives exactly those.
+     - placement harness with one clock gate's SE pin taken off the net, which stopped the stage
+   * - R-30
+     - The placement stage's stamp listed neither the tree script nor its settings, so a change to either
+       left an old database in place.
+     - medium
+     - ``3_place`` hashes ``scan_en_tree.tcl``, ``SCAN_EN_BUFFER`` and ``SCAN_ENABLE_PORT``, and the config
+       exports ``SCAN_EN_BUFFER``.
+     - a stamp written twice, then with another ``SCAN_EN_BUFFER``, which reported changed inputs
+   * - R-31
+     - The trial stopped at placement, so hold after the clock tree, routed slew on the upper level, the
+       partition's views and the top were not measured with the new tree.
+     - medium
+     - Both levels and both revisions are rebuilt and signed off with the tree before a release takes it.
+     - not yet run, listed in ``signoff/pending``
+   * - R-32
+     - The tree moves ``scan_en``'s setup and hold at the block pins by up to 130 ps, and the integration notes
+       gave no rule for ``scan_en`` before a capture edge.
+     - low
+     - The Test section of Hornbill-TSU integration notes states the window and that a ``scan_en`` change at
+       the functional clock rate is not signed off. The views are written again by the flow.
+     - the next release's hand-off views
+   * - R-33
+     - The first comment of the tree script said that ``scan_en`` is constant in both modes, where mode func
+       times it with half the period of input delay.
+     - low
+     - The comment says that mode func times the tree.
+     - ``scan_en_tree.tcl``
+   * - R-34
+     - A port buffer without an output net stopped the script with a Tcl error, and ``MAX_FANOUT`` below 2
+       looped without end.
+     - low
+     - Both stop with a message of their own.
+     - placement harness with ``MAX_FANOUT`` of 1
+   * - R-35
+     - 5,377 loads in groups of 24 left one buffer on a single SE pin, and the names ran the group number into
+       the suffix that ``insert_buffer`` appends.
+     - low
+     - Each level splits its loads into near-equal groups (225 groups of 23 or 24), and each given name ends
+       in an underscore.
+     - placement trial, 235 tree buffers in two levels

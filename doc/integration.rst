@@ -122,6 +122,10 @@ inverted output.
 Inside each chain the flip-flops are ordered leaf by leaf of the clock tree, so the order in the hand-off
 files is the one to use for pattern mapping. It is not the order of placement.
 
+``scan_en`` is timed in mode func, from the block pin to every SE pin, with the setup and hold given against
+``clk_cap`` in the block's timing views. It must settle within that window before a capture edge. Shift runs
+at 100 MHz, and a ``scan_en`` change at the functional clock rate (launch off shift) is not signed off.
+
 Power
 -----
 

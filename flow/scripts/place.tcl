@@ -20,6 +20,9 @@ foreach port [get_ports -filter "direction == input"] {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $name -buffer_name input_$name -net_name ${name}_buffered
 }
 
+# SCAN ENABLE TREE
+source $::env(FLOW_SCRIPTS)/scan_en_tree.tcl
+
 # ELECTRICAL REPAIR
 # Without a margin, slews came out up to 2 ps over the 320 ps limit once the cells were legalized.
 repair_design -slew_margin 5

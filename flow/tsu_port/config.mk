@@ -100,6 +100,8 @@ export PLACE_DENSITY = 0.60
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Fanout limit for the resizer. Without it scan_en (about 5,000 loads) becomes a chain of 18 buffers.
 export MAX_FANOUT = 24
+# Buffer of the scan enable tree, sized afterwards by repair_design
+export SCAN_EN_BUFFER = BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
 # From here on the design is repaired at SS and FF, the corners at which sign-off times setup and hold.
