@@ -73,6 +73,8 @@ export PLACE_DENSITY = 0.60
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
 # For the resizer only, so scan_en and the resets get buffer trees
 export MAX_FANOUT = 24
+# Nets into partition inputs only, in um
+export PARTITION_WIRE_LENGTH = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

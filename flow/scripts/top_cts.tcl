@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/top_repair.tcl
 source $::env(FLOW_SCRIPTS)/top_clock_arrivals.tcl
 
 set block [ord::get_db_block]
@@ -530,7 +531,7 @@ detailed_placement
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # The new links lengthen a few QN nets, so slew and load are repaired once more.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+top_repair_design
 detailed_placement
 
 # PORT BUDGETS

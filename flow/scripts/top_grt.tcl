@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/top_repair.tcl
 
 # ROUTING LAYERS
 # The partitions' abstracts block M1 to M6, so over them only M7 is left.
@@ -22,7 +23,7 @@ read_sdc $::env(SDC_FILE)
 # came back from it with detours of several hundred um. Hold into the memories gets 20 ps more
 # uncertainty at their clock pins than the SDC's 8, since their write paths lost 18 ps from here to
 # extraction.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+top_repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
@@ -48,7 +49,7 @@ repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
 unset_path_exceptions -hold -through $partition_outputs
 unset_clock_uncertainty -hold $memory_clock_pins
 set_dont_use $delay_cells
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+top_repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
@@ -57,7 +58,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 # The incremental route lengthened a few nets of placement's fanout buffers past the slew limit (a BUFx2
 # on 18 loads over 100 um reached 400 ps at SS), so slew is repaired once more on the new wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+top_repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/top_repair.tcl
 
 estimate_parasitics -placement
 
@@ -6,9 +7,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # REPAIR
-# By slew and load only. The partition's timing views give its pins the cells' slew limit, so broadcast
-# nets need no length limit. The margins leave room for the moves of detailed placement.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# The margins leave room for the moves of detailed placement.
+top_repair_design
 global_connect
 
 # DETAILED PLACEMENT
