@@ -17,6 +17,7 @@ set rules {
     hold_delay  "hold repair, delay cells"    signal  {^HB}                 {^hold[0-9]+$}
     hold_buffer "hold repair, buffers"        signal  {^BUF}                {^hold[0-9]+$}
     repair      "port buffers"                signal  {^BUF}                {^(input|output)([0-9]+|_.+)$}
+    repair      "scan enable tree"            signal  {^BUF}                {^scan_en_tree_[0-9]+_[0-9]+_[0-9]+$}
     repair      "design repair, fanout"       signal  {^BUF}                {^fanout[0-9]+$}
     repair      "design repair, slew"         signal  {^BUF}                {^load_slew[0-9]+$}
     repair      "design repair, capacitance"  signal  {^BUF}                {^max_cap[0-9]+$}
