@@ -24,7 +24,10 @@ the 862.5 MHz revision into ``build/handoff/eco/``, each with a SHA256SUMS file 
      - Pins, obstructions on M1 to M7, supply pins on M9
    * - Timing
      - ``hornbill_tsu_{SS,TT,FF}.lib``
-     - One corner per file, written from constraints without a driving cell
+     - One corner per file, written from constraints without a driving cell. Setup and hold at each input
+       are single values taken with no input slew. A slow edge at an input adds to its setup what it adds
+       to the delay of the input's port buffer. Every signal pin carries the standard cells' slew limit of its
+       corner (``max_transition`` of 320 ps), which the partition's views give the top as well
    * - Netlist
      - ``hornbill_tsu.v``, ``tsu_port.v``
      - With scan, clock tree and repair buffers, the partition once for its four instances

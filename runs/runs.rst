@@ -217,3 +217,25 @@ the routed runs.
      - 0
      - 34,561 and 23,176, 799 and 1,175 hold cells
      - 12,802 and 76,035 (die)
+   * - `signoff-clean-3 <signoff-clean-3.rst>`_
+     - both, both revisions
+     - b322256
+     - ``make signoff`` from a clean checkout without length repair at the top: SIGNOFF PASS at all four, flat timing at 862.5 MHz failed (-12.5 ps into ``u_port0``)
+     - +21.4, +38.5; +5.2, +53.5
+     - 0
+     - +6.8, +3.0 (FF)
+     - 0
+     - 0
+     - 34,561 and 21,954, 799 and 1,083 hold cells
+     - 12,802 and 76,035 (die)
+   * - `scan-enable-1 <scan-enable-1.rst>`_
+     - ``tsu_port``
+     - 9c95bd0
+     - placement stage only, with the scan enable tree built by bisection
+     - -7.6
+     - -39.9
+     - not run
+     - not run
+     - not run
+     - 32,367
+     - 4,768.5 cells + 1,404.5 macros
