@@ -4,11 +4,14 @@ Hornbill-TSU release notes
 Release 1.1 (candidate)
 -----------------------
 
-Release 1.1 takes most of the hold cells out of both levels without easing any target. The RTL, the bench,
-the constraints and the floorplan are those of release 1.0. The clock tree stage of both levels stitches
-every scan chain again leaf by leaf of the clock tree, the top's statistics memories take their clock from
-the tree level that their write data asks, through a tap buffer, and hold on the partitions' outputs is
-repaired on the routed, extracted database only (run hold-cells-2, design review rows R-22 to R-28).
+Release 1.1 takes most of the hold cells and over-repair buffers out of both levels without easing any
+target. The RTL, the bench, the constraints and the floorplan are those of release 1.0. The clock tree stage
+of both levels stitches every scan chain again leaf by leaf of the clock tree, the top's statistics memories
+take their clock from the tree level that their write data asks, through a tap buffer, and hold on the
+partitions' outputs is repaired on the routed, extracted database only (run hold-cells-2, design review rows
+R-22 to R-28). The partition builds its scan enable tree by bisection (rows R-29 to R-35). The partition's
+views give every pin the cells' slew limit, and the top limits wire length only on the nets into partition
+inputs (runs signoff-clean-3 and repair-buffers-1).
 
 .. list-table::
    :header-rows: 1
@@ -18,29 +21,34 @@ repaired on the routed, extracted database only (run hold-cells-2, design review
      - Release 1.1 candidate
    * - Hold cells, partition and top
      - 2,242 and 4,084
-     - 799 and 1,175
+     - 802 and 1,069
+   * - Other repair buffers, partition and top
+     - 2,368 and 3,226
+     - 2,129 and 2,600
    * - Standard cells, partition and top
      - 35,944 and 25,694
-     - 34,561 and 23,176
+     - 34,266 and 22,213
    * - Setup slack at SS, partition and top, 830.08 MHz
      - +23.9 ps, +32.5 ps
-     - +21.4 ps, +34.8 ps
+     - +16.6 ps, +52.2 ps
    * - Setup slack at SS, partition and top, 862.5 MHz
      - +5.05 ps, +36.1 ps
-     - +5.2 ps, +47.2 ps
+     - +5.1 ps, +48.1 ps
    * - Hold slack at FF, partition and top
      - +4.6 ps, +3.8 ps
-     - +6.8 ps, +5.0 ps
+     - +5.0 ps, +2.6 ps
    * - Flat timing, setup and hold, 830.08 and 862.5 MHz
      - +1.8 and +5.0 ps, +3.8 ps
-     - +18.7 and +5.2 ps, +3.9 ps
+     - +16.8 and +5.5 ps, +2.6 ps
    * - Power, workload at TT, 830.08 and 862.5 MHz (estimates)
      - 136.9 and 140.1 mW
-     - 137.7 and 140.8 mW
+     - 138.9 and 140.5 mW
 
-Every configuration gave SIGNOFF PASS on the working build at the commit named in run hold-cells-2, and
-every own check passed there. The release itself rests on one clean ``make signoff RECORD=1`` and a
-``signoff run`` under the release bars, which have not been run yet. Until then release 1.0 stands.
+The candidate's figures come from the working build of run repair-buffers-1, where every sign-off check passed
+at both levels of both revisions except the record check at the top, and every own check passed. The release
+itself rests on one clean ``make signoff RECORD=1`` and a ``signoff run`` under the release bars, at the
+release commit. A clean run of an earlier candidate (run signoff-clean-3) missed flat timing at 862.5 MHz, so
+release 1.0 stands until then.
 
 Release 1.0
 -----------

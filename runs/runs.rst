@@ -239,3 +239,14 @@ the routed runs.
      - not run
      - 32,367
      - 4,768.5 cells + 1,404.5 macros
+   * - `repair-buffers-1 <repair-buffers-1.rst>`_
+     - both, both revisions
+     - c369b23
+     - scan enable tree and length repair on partition inputs only, both levels rebuilt to GDS in the working build; SIGNOFF PASS at the partition at both revisions, the tops failed only the record check; every own check passed
+     - +16.6, +52.2; +5.1, +48.1
+     - 0
+     - +5.0, +2.6 (FF)
+     - 0
+     - 0
+     - 34,266 and 22,213, 802 and 1,069 hold cells
+     - 12,802 and 76,035 (die)
