@@ -250,7 +250,7 @@ tree, made the same way on the change and a trial of the partition's placement s
        partition's views and the top were not measured with the new tree.
      - medium
      - Both levels and both revisions are rebuilt and signed off with the tree before a release takes it.
-     - not yet run, listed in ``signoff/pending``
+     - run repair-buffers-1 (working build). The clean release run is still to come
    * - R-32
      - The tree moves ``scan_en``'s setup and hold at the block pins by up to 130 ps, and the integration notes
        gave no rule for ``scan_en`` before a capture edge.

@@ -65,4 +65,4 @@ What is open
 
 - Only the placement stage was run. The clock tree, routing, sign-off, the partition's views, the top and the
   862.5 MHz revision have not been run with the tree, so the change is not in release 1.1 and its effect on the
-  final cell count is not known. It is listed in ``signoff/pending``.
+  final cell count is not known. Run repair-buffers-1 then built both levels and both revisions with it.
