@@ -1,24 +1,34 @@
 Hornbill-TSU release notes
 ==========================
 
-Release 1.1 (candidate)
------------------------
+Release 1.1
+-----------
 
-Release 1.1 takes most of the hold cells and over-repair buffers out of both levels without easing any
-target. The RTL, the bench, the constraints and the floorplan are those of release 1.0. The clock tree stage
-of both levels stitches every scan chain again leaf by leaf of the clock tree, the top's statistics memories
-take their clock from the tree level that their write data asks, through a tap buffer, and hold on the
-partitions' outputs is repaired on the routed, extracted database only (run hold-cells-2, design review rows
-R-22 to R-28). The partition builds its scan enable tree by bisection (rows R-29 to R-35). The partition's
-views give every pin the cells' slew limit, and the top limits wire length only on the nets into partition
-inputs (runs signoff-clean-3 and repair-buffers-1).
+Release 1.1 is commit d2b6465. It takes most of the hold cells and over-repair buffers out of both
+levels of release 1.0 without easing any target. The RTL, the bench, the constraints and the floorplan are
+those of release 1.0. The clock tree stage of both levels stitches every scan chain again leaf by leaf of the
+clock tree, the top's statistics memories take their clock from the tree level that their write data asks,
+through a tap buffer, and hold on the partitions' outputs is repaired on the routed, extracted database only
+(run hold-cells-2, design review rows R-22 to R-28). The partition builds its scan enable tree by bisection
+(rows R-29 to R-35). The partition's views give every pin the cells' slew limit, and the top limits wire
+length only on the nets into partition inputs (runs signoff-clean-3 and repair-buffers-1). Both revisions
+are built from this checkout by ``make signoff``, and their views by ``make handoff`` and ``make
+handoff-eco``.
+
+Sign-off
+~~~~~~~~
+
+One clean ``make signoff RECORD=1``, from an empty ``build/`` and ``HOME``, rebuilt both levels of both
+revisions in 3 h 3 min and passed every step. On its build, every configuration then gave SIGNOFF PASS under
+the release bars, ``signoff run --release``: ``tsu_port`` and ``hornbill_tsu`` at 830.08 MHz,
+``tsu_port_eco`` and ``hornbill_tsu_eco`` at 862.5 MHz (run release-1.1). Nothing is pending.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.1 candidate
+     - Release 1.1
    * - Hold cells, partition and top
      - 2,242 and 4,084
      - 802 and 1,069
@@ -28,6 +38,9 @@ inputs (runs signoff-clean-3 and repair-buffers-1).
    * - Standard cells, partition and top
      - 35,944 and 25,694
      - 34,266 and 22,213
+   * - Cell area, partition and top
+     - 5,304.7 and 3,766.9 um2
+     - 5,102.5 and 3,292.6 um2
    * - Setup slack at SS, partition and top, 830.08 MHz
      - +23.9 ps, +32.5 ps
      - +16.6 ps, +52.2 ps
@@ -37,18 +50,31 @@ inputs (runs signoff-clean-3 and repair-buffers-1).
    * - Hold slack at FF, partition and top
      - +4.6 ps, +3.8 ps
      - +5.0 ps, +2.6 ps
-   * - Flat timing, setup and hold, 830.08 and 862.5 MHz
+   * - Flat timing, setup at 830.08 and 862.5 MHz, and hold
      - +1.8 and +5.0 ps, +3.8 ps
      - +16.8 and +5.5 ps, +2.6 ps
+   * - Static IR drop, partition and top, 830.08 and 862.5 MHz
+     - 0.29% and 1.81%, 0.30% and 1.85%
+     - 0.31% and 1.81%, 0.32% and 1.85%
    * - Power, workload at TT, 830.08 and 862.5 MHz (estimates)
      - 136.9 and 140.1 mW
-     - 138.9 and 140.5 mW
+     - 137.3 and 140.4 mW
+   * - Vt swaps of the revision, partition and top
+     - 150 and 23
+     - 192 and 11
 
-The candidate's figures come from the working build of run repair-buffers-1, where every sign-off check passed
-at both levels of both revisions except the record check at the top, and every own check passed. The release
-itself rests on one clean ``make signoff RECORD=1`` and a ``signoff run`` under the release bars, at the
-release commit. A clean run of an earlier candidate (run signoff-clean-3) missed flat timing at 862.5 MHz, so
-release 1.0 stands until then.
+Known limits
+~~~~~~~~~~~~
+
+- The top's hold margin is thinner than in release 1.0: +2.6 ps at FF. The partition's is +5.0 ps, and its
+  setup at 862.5 MHz +5.1 ps.
+- The partition's setup slack at 830.08 MHz fell from +23.9 to +16.6 ps on the new placement, and the
+  revision took 192 swaps in place of 150.
+- The partition's views give each input one setup and hold value, taken with no input slew. The top keeps
+  the slew into partition inputs low by its length limit on those nets, and flat timing checks every such
+  path at both revisions.
+- The limits of release 1.0 on memory estimates, DRC windows, the surviving mutant and the ``clk_cap``
+  uncertainty at 862.5 MHz stand as listed there.
 
 Release 1.0
 -----------

@@ -66,7 +66,7 @@ applicable, as the working build sat outside the folder that holds the locked li
      - 17.98
      - 17.97
      - 136.93
-     - 138.87
+     - 138.87 (137.27, see below)
    * - Wire length (um)
      - 174,704
      - 176,417
@@ -166,15 +166,17 @@ setup at 862.5 MHz, +5.5 ps, lies inside each partition (``u_corr_tx``), and the
 the top's own worst path, the same as its sign-off figure.
 
 The partition's setup slack at 830.08 MHz came out 4.8 ps lower than in run hold-cells-2 on the new placement,
-and its 862.5 MHz revision took 192 swaps in place of 114 to reach +5.1 ps. The top's power rose 1.9 mW over
-release 1.0 and 1.2 mW over hold-cells-2. Run signoff-clean-3, with 287 fewer repair buffers at the top, was
-1.5 mW lower. The cause was not measured further.
+and its 862.5 MHz revision took 192 swaps in place of 114 to reach +5.1 ps.
+The top's power here, 138.87 mW, is 1.6 mW high. When the top's base run read
+``build/signoff``, the partition's own folder had been emptied by the stopped run named above, and the only
+partition run there that named the same GDS was the one at 862.5 MHz, so each partition counted 18.37 mW in
+place of 17.97 mW. The clean run of the same layouts (run release-1.1) gives 137.27 mW.
 
 What is open
 ------------
 
-- Release 1.1 needs one clean ``make signoff RECORD=1`` of this flow and the release bars, which did not fit
-  in this session after run signoff-clean-3. Until then the over-repair item stays in ``signoff/pending``.
+- Release 1.1 needed one clean ``make signoff RECORD=1`` of this flow and the release bars. They came in run
+  release-1.1, and the over-repair item left ``signoff/pending`` there.
 - The partition's views still give each input one setup and hold value, taken with no input slew. The top's
   length limit on nets into partition inputs covers this by keeping those slews low, and flat timing checks
   it. Views whose constraints follow the input slew were not tried.

@@ -250,3 +250,14 @@ the routed runs.
      - 0
      - 34,266 and 22,213, 802 and 1,069 hold cells
      - 12,802 and 76,035 (die)
+   * - `release-1.1 <release-1.1.rst>`_
+     - both, both revisions
+     - 90c379c (clean run), d2b6465 (release bars)
+     - ``make signoff RECORD=1`` from a clean checkout in 3 h 3 min, every step passed; then ``signoff run --release`` on all four configurations, SIGNOFF PASS at each
+     - +16.6, +52.2; +5.1, +48.1
+     - 0
+     - +5.0, +2.6 (FF)
+     - 0
+     - 0
+     - 34,266 and 22,213, 802 and 1,069 hold cells
+     - 12,802 and 76,035 (die)

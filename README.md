@@ -9,51 +9,44 @@ second revision at 862.5 MHz reached by timing ECO.
 
 <img src="runs/pics/hornbill_tsu_route.png" width="300" alt="routed hornbill_tsu top level">
 
-*The top level after routing (run repair-buffers-1): the four partitions in a row, each under its two statistics
+*The top level after routing (runs repair-buffers-1 and release-1.1): the four partitions in a row, each under its two statistics
 memories, with the top's logic in the north strip coloured by unit. Pictures in `runs/pics` are drawn by
 `make layout-pictures`; unit colours of unnamed logic cells are inferred from their connections.*
 
-**Status: release 1.0 (commit 7587542) is signed off. Release 1.1, which takes most hold cells and repair
-buffers out of both levels, is not released yet.** Its first clean run (run signoff-clean-3) took every
-length limit off the top. It gave SIGNOFF PASS at both levels of both revisions, but flat timing at 862.5 MHz
-missed setup by 12.5 ps into a partition. This checkout keeps the length limit on the nets into partition
-inputs and builds the partition's scan enable tree by bisection. In its working build (run
-repair-buffers-1), every sign-off check passed at both levels of both revisions except the record check at
-the top, whose committed figures (`runs/signoff.csv`) are still those of run hold-cells-2: the top's cell
-area fell 8%. Flat timing at both periods, scan shift, the four-state reset simulation, the targets, the
-bump sources, the cell classes, the ECO round table and the hand-off views passed there. The release run,
-one clean `make signoff RECORD=1` followed by the release bars (`RELEASE=1`), has not been run on this
-checkout. Release 1.0 was built that way (runs signoff-clean-2 and release-1). One own item stands in
-`signoff/pending` until then. The release is described in Hornbill-TSU release notes, and the hand-off in
-Hornbill-TSU integration notes. Figures come from the runs named, whose records in `runs/` give their
-commits.
+**Status: release 1.1 (commit d2b6465) is signed off.** It takes most hold cells and repair buffers
+out of both levels of release 1.0 (commit 7587542) without easing any target. One clean `make signoff
+RECORD=1` from an empty `build/` and `HOME` rebuilt both levels of both revisions in 3 h 3 min and passed every
+step, and `signoff run --release` then gave SIGNOFF PASS on all four configurations (run release-1.1).
+Nothing is pending. The release is described in Hornbill-TSU release notes, and the hand-off in Hornbill-TSU
+integration notes. Figures come from the runs named, whose records in `runs/` give their commits. The layouts
+of run release-1.1 equal those of the working build of run repair-buffers-1 byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +16.6 ps, top +52.2 ps, routed and extracted | repair-buffers-1 |
-| Hold | 8 ps uncertainty, SS and FF | partition +5.0 ps, top +2.6 ps at FF | repair-buffers-1 |
-| Flat timing, both levels | as the top's constraints | func setup +16.8 ps (+24.0 ps into the partitions), hold +2.6 ps (+12.7 ps into and +4.4 ps out of the partitions), shift setup +928.5 ps; transmit boundary +28.2 ps in, +223.2 ps out | repair-buffers-1 |
-| Memory paths, flat (estimates) | as the top's constraints | setup +363.8 ps in, +358.9 ps out (+318.5 and +313.6 ps at 862.5 MHz); hold +11.9 ps in, +136.2 ps out | repair-buffers-1 |
-| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.1 ps, top +48.1 ps; hold +5.0 and +2.6 ps at FF | repair-buffers-1 |
-| ECO changes | at most 3% of each level's instances, logic unchanged | 192 Vt swaps in the partition (0.56%), 11 at the top (0.05%); no cell moved or added, proved equivalent | repair-buffers-1 |
-| Flat timing at 862.5 MHz | as the top's constraints | func setup +5.5 ps (+18.5 ps into the partitions), hold +2.6 ps; transmit boundary +83.0 ps in | repair-buffers-1 |
+| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +16.6 ps, top +52.2 ps, routed and extracted | release-1.1 |
+| Hold | 8 ps uncertainty, SS and FF | partition +5.0 ps, top +2.6 ps at FF | release-1.1 |
+| Flat timing, both levels | as the top's constraints | func setup +16.8 ps (+24.0 ps into the partitions), hold +2.6 ps (+12.7 ps into and +4.4 ps out of the partitions), shift setup +928.5 ps; transmit boundary +28.2 ps in, +223.2 ps out | release-1.1 |
+| Memory paths, flat (estimates) | as the top's constraints | setup +363.8 ps in, +358.9 ps out (+318.5 and +313.6 ps at 862.5 MHz); hold +11.9 ps in, +136.2 ps out | release-1.1 |
+| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.1 ps, top +48.1 ps; hold +5.0 and +2.6 ps at FF | release-1.1 |
+| ECO changes | at most 3% of each level's instances, logic unchanged | 192 Vt swaps in the partition (0.56%), 11 at the top (0.05%); no cell moved or added, proved equivalent | release-1.1 |
+| Flat timing at 862.5 MHz | as the top's constraints | func setup +5.5 ps (+18.5 ps into the partitions), hold +2.6 ps; transmit boundary +83.0 ps in | release-1.1 |
 | Outline | partition at most 12,810 um2, block at most 76,040 um2 | 87.318 x 146.610 um (12,801.7 um2), 390.582 x 194.670 um (76,034.6 um2) | signoff-clean-2, release-1 |
-| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 34,266 placed and routed: 25,304 logic, 5,352 scan flip-flops, 654 clock tree, 802 hold, 2,129 other repair | repair-buffers-1 |
-| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 22,213 placed and routed: 13,321 logic, 3,627 flip-flops, 1,055 clock tree, 1,069 hold, 2,600 other repair, 512 tie | repair-buffers-1 |
-| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 159,277 placed (4 x 34,266 + 22,213) | repair-buffers-1 |
+| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 34,266 placed and routed: 25,304 logic, 5,352 scan flip-flops, 654 clock tree, 802 hold, 2,129 other repair | release-1.1 |
+| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 22,213 placed and routed: 13,321 logic, 3,627 flip-flops, 1,055 clock tree, 1,069 hold, 2,600 other repair, 512 tie | release-1.1 |
+| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 159,277 placed (4 x 34,266 + 22,213) | release-1.1 |
 | Partition utilization | 53% | 53.6% placed, 56.0% routed | port-route-4, hold-cells-2 |
 | Block aspect | about 2:1 | 390.6 x 194.7 um (2.01:1) | top-route-2 |
 | Channels between partitions | at most 12 um | 10.31 um | top-route-2 |
-| SLVT share per level | at most 28% | partition 13.0%, top 10.7%; revision 13.5% and 10.8% | repair-buffers-1 |
+| SLVT share per level | at most 28% | partition 13.0%, top 10.7%; revision 13.5% and 10.8% | release-1.1 |
 | Throughput per port | 1 receive and 1 transmit correction per cycle | rx_rate 1.0, tx_rate 1.0 | bench `workload` |
 | Statistics updates | 4 per cycle | stats_rate 4.0 | bench `workload` |
 | Transmit response | at most 10 cycles | 8 cycles at most over the workload run, at both revisions | bench `workload` (`bench_tx_latency`), RTL and netlists |
 | Servo step latency | at most 8 cycles | 7 cycles from the capture-side hold register, over 16 step changes | bench `servo`, RTL and netlists; RTL assertion `step_latency` in `tsu_servo` |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.31%, top 1.81% from 25 bumps; revision at 862.5 MHz 0.32% and 1.86% (estimates) | repair-buffers-1 |
-| Power, workload run at TT | none stated | 138.9 mW, 140.5 mW for the revision (estimates) | repair-buffers-1 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.31%, top 1.81% from 25 bumps; revision at 862.5 MHz 0.32% and 1.86% (estimates) | release-1.1 |
+| Power, workload run at TT | none stated | 137.3 mW, 140.4 mW for the revision (estimates) | release-1.1 |
 | DRC, LVS | no error beyond a stock block's | partition 0 and pass, top 0 and pass | port-route-4, top-route-2 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 (the survivor proved equivalent) | release-1 |
-| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | release-1 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 (the survivor proved equivalent) | release-1.1 |
+| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | release-1.1 |
 
 Both memories have only a typical Liberty view, which timing derates by 10%. Every timing figure on a path
 into or out of a memory is therefore an estimate, and so is the power, which adds an assumed 2.0 mW per
@@ -74,12 +67,12 @@ that changes the epoch bits and on a design whose reset entry has nonzero drift.
 
 ## Cells by class
 
-From `make cell-classes` on the final layouts. The release 1.1 candidate takes most hold cells out of both
+From `make cell-classes` on the final layouts. Release 1.1 takes most hold cells out of both
 levels (run hold-cells-2): the clock tree stage stitches each scan chain again leaf by leaf, the top's
 statistics memories take their clock from higher up the tree, and hold on the partitions' outputs is
 repaired after routing. It also takes out over-repair (run repair-buffers-1): the partition's scan enable
 tree is built in two levels, and the top limits wire length only on nets into partition inputs. The 1.1
-columns are the working build of run repair-buffers-1.
+columns come from run release-1.1.
 
 | Class | `tsu_port` 1.0 | `tsu_port` 1.1 | `hornbill_tsu` 1.0 | `hornbill_tsu` 1.1 |
 |---|---|---|---|---|
