@@ -3,11 +3,12 @@ design = "designs/hornbill_tsu.json"
 
 # The defaults sign off the base at 830.08 MHz. The grid is frozen for the 862.5 MHz revision, so power and
 # IR drop also run at that period: -D func_sdc=flow/hornbill_tsu/func_862.sdc, the workload at its period,
-# and port_report naming the partition's run at 862.5 MHz.
+# and port_report naming the partition's run at 862.5 MHz. By default port_report names the partition's base
+# run, so that the top never counts a partition by another run that names the same GDS.
 [vars]
 func_sdc = "flow/hornbill_tsu/func.sdc"
 workload = "test=workload"
-port_report = ""
+port_report = "build/signoff/tsu_port/report.json"
 
 [files]
 synth = "build/hornbill_tsu/1_synth.v"
