@@ -3,7 +3,7 @@ OUT := build/signoff
 
 .PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
     ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco layout-pictures \
-    cell-classes formal-mutant
+    cell-classes formal-mutant metal-rtl metal-bench
 all: ci
 
 include flow/Makefile.flow
@@ -150,6 +150,21 @@ signoff-eco: eco eco-bench
 	    "bump sources of the revision unchanged" \
 	        "cmp build/hornbill_tsu_eco/reports/6_final_bumps.toml signoff/hornbill_tsu.bumps.toml" \
 	    "hand-off views of the revision" "$(MAKE) hornbill_tsu-handoff-eco"
+
+# LAT_CLAMP REVISION
+# The 862.5 MHz revision with the latency clamp flags, changed in metal only. Its RTL and bench are copies
+# with the patches in eco/lat_clamp applied, the bench on top of the 862.5 MHz revision's.
+metal-rtl:
+	rm -rf build/metal_rtl
+	mkdir -p build/metal_rtl
+	cp -r rtl build/metal_rtl/rtl
+	patch -d build/metal_rtl -p1 --no-backup-if-mismatch < eco/lat_clamp/rtl.patch
+
+metal-bench: eco-bench
+	rm -rf build/metal_bench
+	mkdir -p build/metal_bench
+	cp -r build/eco_bench/tb build/metal_bench/tb
+	patch -d build/metal_bench -p1 --no-backup-if-mismatch < eco/lat_clamp/tb.patch
 
 # The top's final stage writes the bump sources that its sign-off configuration includes
 bumps:

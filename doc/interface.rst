@@ -435,6 +435,58 @@ side sees the capture reset through its own synchronizer, so an AHB transfer to 
 first 3 ``clk_ahb`` cycles after ``rst_cap_n`` rises may still end in ERROR. From the fourth cycle on it is
 served.
 
+LAT_CLAMP revision
+------------------
+
+The LAT_CLAMP revision is the 862.5 MHz revision with one functional change, made in metal only: a top
+register that records which ports' receive latencies were clamped. Everything else, the statistics included,
+is as described above. On the base and 862.5 MHz revisions offset 0x000C stays a hole and ends in ERROR.
+
+.. list-table:: LAT_CLAMP revision, added top register
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000C
+     - LAT_CLAMP
+     - RO, W1C
+     - 0
+     - [3:0] ZERO of ports 0 to 3, [11:8] SAT of ports 0 to 3, sticky. Other bits read 0
+
+The statistics fold each receive result's latency as v = (rxtime - txtime) >> 8, taken as a signed 64-bit
+difference and clamped into 0 to 2^32 - 1 (Hornbill-TSU specification, section Top). A result of port k
+whose difference is negative sets ZERO[k]. A result of port k whose difference is 2^40 or more, so that v
+would be 2^32 or more, sets SAT[k]. A difference from 2^40 - 256 to 2^40 - 1 gives v = 2^32 - 1 and sets no
+bit. Only receive results that reach the statistics unit set bits: a snapshot never does, and a result
+dropped at a full result queue never arrives.
+
+A bit is set no later than the cycle in which the statistics write back the result's update, so a snapshot
+of the result's stream requested after the result, and any LAT_CLAMP read that starts after that snapshot
+has ended, see both. A write to LAT_CLAMP clears each bit whose write data bit is 1, in the capture cycle in
+which the register decode takes the write, and the access ends OKAY. Only such a write and ``rst_cap_n``
+clear a bit.
+
+.. list-table:: LAT_CLAMP revision, where requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A result sets a bit in the capture cycle in which a write of 1 clears it
+     - The bit stays 1. A set wins over a clear
+   * - Results of several ports, or both kinds, in one cycle
+     - Every bit that any of them sets is 1
+   * - Write to LAT_CLAMP while the capture domain is in reset
+     - Ends in ERROR with no effect, as any access to a capture-domain register. The reset clears the
+       register anyway
+   * - Read of LAT_CLAMP in the first cycles after ``rst_cap_n`` rises
+     - An access that starts in the first 3 ``clk_ahb`` cycles may end in ERROR, as for any register. From the
+       fourth cycle on it reads 0, unless a result was clamped after the reset ended
+   * - ``rst_ahb_n`` or ``rst_ref_n``
+     - LAT_CLAMP is unchanged
+
 Partition ``tsu_port``
 ----------------------
 

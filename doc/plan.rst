@@ -586,6 +586,121 @@ capture-domain chains, one fabric and one reference chain. All 20 come to top pi
 Synchronizer flip-flops are not on chains, and no chain ends on a synchronizer's first stage. The SDFH has only
 QN, so chains invert, and the shift simulation allows for it.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2 on, so that a functional change after the base layers are
+fixed needs new metal and via masks only. The spares are placed with the base and signed off with it.
+
+Mix. Spares come in groups of 21 cells, all LVT, placed together. The mix covers a small state machine or
+register bit, its decode and its read multiplexer, and a hold fix on the new paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``DFFHQNx1``
+     - 2
+     - register bits, pipeline stages
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 3 each
+     - decode, enables
+   * - ``INVx1``
+     - 2
+     - polarity, the flip-flops' QN
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``
+     - 2 each
+     - set and clear terms, read multiplexers
+   * - ``XOR2xp5``
+     - 1
+     - compares, parity
+   * - ``BUFx2``
+     - 1
+     - a long new net, fanout
+   * - ``HB1xp67``
+     - 2
+     - hold delay on a new short path
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+A group is 1.85 um2. LVT is the Vt of the base's flip-flops and most of its logic. A spare cannot change
+Vt in a metal-only change, since the implant is a base layer, so no SLVT spares are kept. The paths that a
+change is most likely to meet have over 300 ps of setup slack at 862.5 MHz (the statistics stage R, for
+example).
+
+Count and spread. The count is 2% of the top's standard-cell area and 1% of the partition's, where the
+logic is more settled and each spare is paid four times. With release 1.1's 3,292.6 um2 and 5,102.5 um2 this
+gives 36 groups at the top and 28 in each partition. The groups of a region follow the data flow through its
+units: the region's cells are sorted along its longer side, split into equal shares, and one group goes to
+the middle of each share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Units
+     - Groups
+     - Expected changes
+   * - top
+     - register path
+     - ``u_regs``, ``u_cfg_cdc``, ``u_ahb``
+     - 12
+     - a new register or field, decode and read multiplexer changes
+   * - top
+     - statistics, one region per port
+     - ``u_stats<k>``
+     - 5 each
+     - flags and counters taken from stages R to W, saturation fixes
+   * - top
+     - reference and status
+     - ``u_ref_cdc``, ``u_status``
+     - 4
+     - sample qualification, a status bit
+   * - partition
+     - servo
+     - ``u_servo``, ``u_time``
+     - 10
+     - filter, saturation and lock rules
+   * - partition
+     - transmit correction
+     - ``u_corr_tx``, ``u_hist_tx``
+     - 6
+     - rounding and bypass fixes
+   * - partition
+     - receive correction
+     - ``u_corr_rx``, ``u_hist_rx``
+     - 6
+     - as transmit
+   * - partition
+     - registers and result queue
+     - ``u_regs``, ``u_resq``
+     - 6
+     - a new register or field, a queue counter
+
+The register path gets the most, since a register map change is the most common late change and needs
+flip-flops. Its 24 spare flip-flops hold a 16-bit register with room for its decode.
+
+Connections. Every input of a group, the flip-flops' D included, is tied low by the group's tie cell, and
+the outputs are open. The spare flip-flops are clocked from ``clk_cap`` in the base, so they are sinks of the
+capture tree and a change that uses one adds no clock sink. Using one for ``clk_ahb`` or ``clk_ref`` logic
+would take it off the capture tree. The gates, tie cells and tie nets are dont_touch, so no repair step
+resizes, buffers or removes them. The flip-flops are left free, because the tree builder stops on a
+dont_touch sink, and no repair step meets them, since they have no timed path.
+
+Scan. Spare flip-flops are plain ``DFFHQNx1`` cells and are not on scan chains. A used one is neither loaded
+nor unloaded by scan, so the logic that feeds only its D pin, and the logic that sees only its output, is
+tested by functional patterns alone. For a change of a few register bits that is a few tens of gates. The
+floorplan check counts them as spares, apart from the flip-flops that must be on chains.
+
+Flow. The stage after global placement (``flow/scripts/spares.tcl``) adds the groups, ties them, joins the
+supplies and sets dont_touch. Detailed placement legalizes them with the rest, and the tree builder takes the
+flip-flops. The cell-class report counts spares as a class of their own, and utilization is reported with
+and without them. The outlines are as locked.
+
 ECO to 862.5 MHz
 ----------------
 

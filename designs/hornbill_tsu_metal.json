@@ -1,0 +1,110 @@
+{
+ "top": "hornbill_tsu",
+ "files": [
+  "build/metal_rtl/rtl/tsu_pkg.sv",
+  "build/metal_rtl/rtl/tsu_clkgate.sv",
+  "build/metal_rtl/rtl/tsu_sram_hist.sv",
+  "build/metal_rtl/rtl/tsu_time.sv",
+  "build/metal_rtl/rtl/tsu_servo.sv",
+  "build/metal_rtl/rtl/tsu_hist.sv",
+  "build/metal_rtl/rtl/tsu_corr.sv",
+  "build/metal_rtl/rtl/tsu_resq.sv",
+  "build/metal_rtl/rtl/tsu_port_regs.sv",
+  "build/metal_rtl/rtl/tsu_port.sv",
+  "build/metal_rtl/rtl/tsu_sync2.sv",
+  "build/metal_rtl/rtl/tsu_sram_stats.sv",
+  "build/metal_rtl/rtl/tsu_reset_sync.sv",
+  "build/metal_rtl/rtl/tsu_ahb.sv",
+  "build/metal_rtl/rtl/tsu_cfg_cdc.sv",
+  "build/metal_rtl/rtl/tsu_regs.sv",
+  "build/metal_rtl/rtl/tsu_ref_cdc.sv",
+  "build/metal_rtl/rtl/tsu_stats.sv",
+  "build/metal_rtl/rtl/tsu_status.sv",
+  "build/metal_rtl/rtl/hornbill_tsu.sv"
+ ],
+ "inc": [
+  "build/metal_rtl/rtl"
+ ],
+ "clocks": [
+  {
+   "port": "clk_cap",
+   "period_ns": 1.15942,
+   "target_ns": 1.15942
+  },
+  {
+   "port": "clk_ahb",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  },
+  {
+   "port": "clk_ref",
+   "period_ns": 6.4,
+   "target_ns": 6.4
+  }
+ ],
+ "reset": {
+  "port": "rst_cap_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_ahb_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_ref_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "hornbill_tsu_tb",
+  "files": [
+   "build/metal_bench/tb/hornbill_tsu_tb.sv"
+  ],
+  "inc": [
+   "build/metal_bench/tb"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=tx_exact",
+   "+test=servo",
+   "+test=holdover",
+   "+test=stats",
+   "+test=ahb",
+   "+test=resets",
+   "+test=epoch",
+   "+test=eco",
+   "+test=load_access"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/tsu_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64",
+  "tsu_port"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/hornbill_tsu/config.mk",
+  "sdc": [
+   "flow/hornbill_tsu/func_862.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
