@@ -3,7 +3,7 @@ OUT := build/signoff
 
 .PHONY: all cases check-model bench verify mutants early xcheck xcheck-netlist targets scan-shift flat-timing \
     ci signoff signoff-build bumps handoff eco eco-bench flat-timing-eco signoff-eco handoff-eco layout-pictures \
-    cell-classes formal-mutant metal-rtl metal-bench
+    cell-classes formal-mutant metal-rtl metal-bench metal flat-timing-metal signoff-metal
 all: ci
 
 include flow/Makefile.flow
@@ -113,7 +113,8 @@ signoff: signoff-build
 	    "bump sources committed" "$(MAKE) bumps" \
 	    "cell classes of the final layouts" "$(MAKE) cell-classes" \
 	    "hand-off views" "$(MAKE) hornbill_tsu-handoff" \
-	    "862.5 MHz revision" "$(MAKE) signoff-eco"
+	    "862.5 MHz revision" "$(MAKE) signoff-eco" \
+	    "LAT_CLAMP revision" "$(MAKE) signoff-metal"
 
 # 862.5 MHZ REVISION
 # Timing ECO rounds on each level's signed-off base database, the partition first, since the top's rounds
@@ -166,6 +167,30 @@ metal-bench: eco-bench
 	cp -r build/eco_bench/tb build/metal_bench/tb
 	patch -d build/metal_bench -p1 --no-backup-if-mismatch < eco/lat_clamp/tb.patch
 
+# The metal-only ECO on the 862.5 MHz top, which must be built first
+metal: metal-rtl
+	$(MAKE) hornbill_tsu-metal
+
+flat-timing-metal:
+	PORT_NETLIST=build/tsu_port_eco/6_final.v PORT_SPEF=build/tsu_port_eco/6_final.spef \
+	    TOP_NETLIST=build/hornbill_tsu_metal/6_final.v TOP_SPEF=build/hornbill_tsu_metal/6_final.spef \
+	    OUT=build/checks/flat_timing_metal scripts/flat_timing.sh --threshold $(FLAT_THRESHOLD) --period 1159.42 \
+	    --func-sdc flow/hornbill_tsu/func_862.sdc
+
+signoff-metal: metal metal-bench
+	scripts/run_steps.sh \
+	    "hornbill_tsu_metal sign-off" "signoff run signoff/hornbill_tsu_metal.toml $(SIGNOFF_FLAGS) \
+	        --out $(OUT)/hornbill_tsu_metal" \
+	    "flat timing of the LAT_CLAMP revision" "$(MAKE) flat-timing-metal" \
+	    "top scan shift, LAT_CLAMP revision" "scripts/scan_shift.sh hornbill_tsu build/hornbill_tsu_metal/6_final.odb" \
+	    "four-state reset, LAT_CLAMP RTL" "scripts/xcheck.sh hornbill_tsu rtl designs/hornbill_tsu_metal.json" \
+	    "four-state reset, LAT_CLAMP netlist" "scripts/xcheck.sh hornbill_tsu netlist build/hornbill_tsu_metal/1_synth.v" \
+	    "targets on the LAT_CLAMP revision" "CHECK_DESIGN=build/hornbill_tsu_metal/6_final.odb $(CHECK_TARGETS)" \
+	    "bump sources of the LAT_CLAMP revision unchanged" \
+	        "cmp build/hornbill_tsu_metal/reports/6_final_bumps.toml signoff/hornbill_tsu.bumps.toml" \
+	    "cell classes of the LAT_CLAMP revision" "$(MAKE) cell-classes CLASS_LEVELS=hornbill_tsu_metal" \
+	    "hand-off views of the LAT_CLAMP revision" "$(MAKE) hornbill_tsu-handoff-metal"
+
 # The top's final stage writes the bump sources that its sign-off configuration includes
 bumps:
 	cmp build/hornbill_tsu/reports/6_final_bumps.toml signoff/hornbill_tsu.bumps.toml || \
@@ -193,9 +218,10 @@ layout-pictures:
 
 # CELL CLASSES
 # Cells of each final layout by class and origin, in build/checks/cell_classes_LEVEL.txt
+CLASS_LEVELS ?= tsu_port hornbill_tsu
 cell-classes:
 	mkdir -p build/checks
-	for level in tsu_port hornbill_tsu; do \
+	for level in $(CLASS_LEVELS); do \
 	    CELLS_ODB=build/$$level/6_final.odb openroad -exit -no_init -no_splash scripts/cell_classes.tcl \
 	        > build/checks/cell_classes_$$level.txt || { tail -n 5 build/checks/cell_classes_$$level.txt; exit 1; }; \
 	    sed -n '1,/cells less taps/p' build/checks/cell_classes_$$level.txt; \

@@ -3,12 +3,19 @@ Hornbill-TSU design review
 
 The plan was reviewed against the requirements by working concrete cases through it: area and pins against
 the floorplan, budgets across boundaries and corners, clocks, power, and the design's own hazards. Every fault
-that could be shown with a failing case is listed here with its fix and the test or run that covers it. Rows
-R-1 to R-11 come from the first review of the plan, rows R-12 to R-16 from a second reading of the plan and
-the requirements, rows R-19 to R-21 from a reading of the signed-off design as an integrator would read it, and
-rows R-22 to R-28 from a review of the scan reorder and memory clock change for release 1.1, made by an engineer
-who had no part in it, on the change and the partition's trial databases, and rows R-29 to R-35 from a review of the partition's scan enable
-tree, made the same way on the change and a trial of the partition's placement stage.
+that could be shown with a failing case is listed here with its fix and the test or run that covers it. Each
+set of rows comes from one review, of one subject, on the material listed.
+
+- R-1 to R-11: the plan, on the requirements and the plan alone.
+- R-12 to R-16: the plan, on a second reading of the plan and the requirements.
+- R-17 and R-18: faults of the plan shown by the implementation runs named in their rows.
+- R-19 to R-21: the signed-off design, on its documents and results as an integrator would read them.
+- R-22 to R-28: the scan reorder and memory clock change for release 1.1, on the change and the partition's
+  trial databases.
+- R-29 to R-35: the partition's scan enable tree, on the change and a trial of the partition's placement
+  stage.
+- R-36 to R-45: the spare-cell plan for release 1.2, on the specification, the plan and its flow settings,
+  with the release 1.1 databases and a trial of the spared placement for measurements.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +284,71 @@ tree, made the same way on the change and a trial of the partition's placement s
      - Each level splits its loads into near-equal groups (225 groups of 23 or 24), and each given name ends
        in an underscore.
      - placement trial, 235 tree buffers in two levels
+   * - R-36
+     - The netlist leaves out the open output of an unused spare flip-flop, so the shift simulation stopped on
+       "flop spare_regs_0_1 has no Q or QN pin" at both levels and both revisions.
+     - high
+     - The shift simulation passes over a spare flip-flop without an output and still fails on any other one.
+     - scan shift in ``make signoff`` at both levels, and the same script on a netlist whose non-spare
+       flip-flop has no output, which fails
+   * - R-37
+     - The four statistics units keep different stage R nets after synthesis. Port 0 has the saturation and
+       sign nets, port 1 the saturation net, port 2 a partial OR of the high difference bits, and port 3 none,
+       with difference bits 42, 54, 62 and 63 present only inside merged gates. The LAT_CLAMP flags then cost
+       about 6 gates on ports 0 to 2 and about 22 on port 3, which needs four XOR2.
+     - medium
+     - Top groups carry two XOR2. The ECO's patch is taken from a proof against the routed netlist, and a port
+       whose flags cost more draws spares from the next region.
+     - ECO patch on the 862.5 MHz top of release 1.1 and on the spared top
+   * - R-38
+     - The new read bits land on ``u_cfg_cdc.response_rdata``, which has 79 ps (bit 0) and 98 ps (bit 2) of setup
+       slack at 862.5 MHz. One AOI21 and one inverter on bit 0 left 20.5 ps.
+     - medium
+     - The ECO reports the placed timing through every patch cell before it routes, and the revision is signed
+       off at 862.5 MHz.
+     - ECO stage report, sign-off of ``hornbill_tsu_metal``
+   * - R-39
+     - A used spare flip-flop is off the chains. The 8 sticky bits of LAT_CLAMP also feed scanned capture
+       flip-flops as sources that scan cannot control, so their faults are lost as well.
+     - medium
+     - Not stitched, because the chains are stitched before the spares exist. The specification states the
+       coverage lost, and the cell-class report lists every used spare.
+     - ``make cell-classes`` on the revision
+   * - R-40
+     - 15 of the 36 planned top group points lie over 30 um from an ungated ``clk_cap`` leaf, whose registers
+       are already the latest, so spare flip-flops there can set a new latest arrival.
+     - low
+     - None needed. A trial top clock tree with the spares gave 29.5 ps of skew at SS (30.4 ps without) and a
+       mean 2.8 ps later, with 72 more sinks.
+     - trial tree stage of the top with spares
+   * - R-41
+     - A metal-only route had not been tried, and the router may move neighbouring wires. A new 143 um net into
+       an xp gate input gives 323 ps of slew, over the 320 ps limit.
+     - medium
+     - The ECO stage reroutes only the nets whose pins change, checks routing, antennas and that every net is
+       routed, and the revision's sign-off judges slew and hold.
+     - ECO stage, sign-off of ``hornbill_tsu_metal``
+   * - R-42
+     - OpenROAD refuses to connect or disconnect a pin of a dont_touch cell.
+     - low
+     - The ECO clears dont_touch on each spare that it uses and on that spare's tie net, and sets it again
+       after the edits.
+     - ECO stage
+   * - R-43
+     - Each tie cell drives 41 inputs, so the stage reports gain 28 (partition) and 36 (top) fanout entries.
+     - low
+     - None. No limit of sign-off or the SDC binds a tie net, and the entries are named ``spare_*_tie``.
+     - stage reports
+   * - R-44
+     - Sorted together along the strip (165 um), the decode, crossing and AHB slave put 10 of the 24 spare
+       flip-flops among the AHB logic, 20 to 30 um from the decode, where the local utilization reached 104%.
+     - low
+     - The decode is a region of its own (8 groups), and the crossing and AHB slave share 3.
+     - placement of the spared top
+   * - R-45
+     - The plan called LVT the Vt of most of the base's logic, where RVT holds 55 to 65% of the cells, and the
+       spare stage's share is of the area at global placement, not of the final area.
+     - low
+     - The specification names LVT as the flip-flops' and clock buffers' Vt, and the final share comes from the
+       cell-class report.
+     - this specification

@@ -614,8 +614,8 @@ register bit, its decode and its read multiplexer, and a hold fix on the new pat
      - 2 each
      - set and clear terms, read multiplexers
    * - ``XOR2xp5``
-     - 1
-     - compares, parity
+     - 1 (2 at the top)
+     - compares, parity, a bit of a sum rebuilt
    * - ``BUFx2``
      - 1
      - a long new net, fanout
@@ -626,16 +626,18 @@ register bit, its decode and its read multiplexer, and a hold fix on the new pat
      - 1
      - holds every input of the group low
 
-A group is 1.85 um2. LVT is the Vt of the base's flip-flops and most of its logic. A spare cannot change
-Vt in a metal-only change, since the implant is a base layer, so no SLVT spares are kept. The paths that a
-change is most likely to meet have over 300 ps of setup slack at 862.5 MHz (the statistics stage R, for
-example).
+A group is 1.85 um2 in the partition and 1.98 um2 at the top, whose groups carry a second XOR2 because a
+flag taken from the statistics' subtraction can need some of its bits rebuilt (design review, R-37). LVT is
+the Vt of the base's flip-flops and clock buffers. A spare cannot change Vt in a metal-only change, since the
+implant is a base layer, so no SLVT spares are kept. The statistics stage R, which a change there would most
+likely meet, has 280 to 420 ps of setup slack at 862.5 MHz. The read data path into the register crossing has
+as little as 79 ps, so a change there is judged by its placed timing before it is routed (R-38).
 
 Count and spread. The count is 2% of the top's standard-cell area and 1% of the partition's, where the
 logic is more settled and each spare is paid four times. With release 1.1's 3,292.6 um2 and 5,102.5 um2 this
-gives 36 groups at the top and 28 in each partition. The groups of a region follow the data flow through its
-units: the region's cells are sorted along its longer side, split into equal shares, and one group goes to
-the middle of each share.
+gives 34 groups at the top (67.4 um2) and 28 in each partition (51.8 um2). The groups of a region follow the
+data flow through its units: the region's cells are sorted along its longer side, split into equal shares,
+and one group goes to the middle of each share.
 
 .. list-table::
    :header-rows: 1
@@ -646,10 +648,15 @@ the middle of each share.
      - Groups
      - Expected changes
    * - top
-     - register path
-     - ``u_regs``, ``u_cfg_cdc``, ``u_ahb``
-     - 12
+     - register decode
+     - ``u_regs``
+     - 8
      - a new register or field, decode and read multiplexer changes
+   * - top
+     - register crossing and AHB slave
+     - ``u_cfg_cdc``, ``u_ahb``
+     - 3
+     - response and error terms
    * - top
      - statistics, one region per port
      - ``u_stats<k>``
@@ -658,7 +665,7 @@ the middle of each share.
    * - top
      - reference and status
      - ``u_ref_cdc``, ``u_status``
-     - 4
+     - 3
      - sample qualification, a status bit
    * - partition
      - servo
@@ -681,8 +688,10 @@ the middle of each share.
      - 6
      - a new register or field, a queue counter
 
-The register path gets the most, since a register map change is the most common late change and needs
-flip-flops. Its 24 spare flip-flops hold a 16-bit register with room for its decode.
+The register decode gets the most, since a register map change is the most common late change and needs
+flip-flops. Its 16 spare flip-flops and those of the crossing hold a 16-bit register with room for its
+decode. The decode has a region of its own: sorted together with the crossing and the AHB slave, which
+spread 165 um along the strip, its groups landed among the AHB logic, 20 to 30 um from the decode (R-44).
 
 Connections. Every input of a group, the flip-flops' D included, is tied low by the group's tie cell, and
 the outputs are open. The spare flip-flops are clocked from ``clk_cap`` in the base, so they are sinks of the
@@ -691,15 +700,19 @@ would take it off the capture tree. The gates, tie cells and tie nets are dont_t
 resizes, buffers or removes them. The flip-flops are left free, because the tree builder stops on a
 dont_touch sink, and no repair step meets them, since they have no timed path.
 
-Scan. Spare flip-flops are plain ``DFFHQNx1`` cells and are not on scan chains. A used one is neither loaded
-nor unloaded by scan, so the logic that feeds only its D pin, and the logic that sees only its output, is
-tested by functional patterns alone. For a change of a few register bits that is a few tens of gates. The
-floorplan check counts them as spares, apart from the flip-flops that must be on chains.
+Scan. Spare flip-flops are plain ``DFFHQNx1`` cells and are not on scan chains, because the chains are
+stitched at global placement, before the spares exist. A used one is neither loaded nor unloaded by scan, so
+the logic that feeds only its D pin, and the logic that sees only its output, is tested by functional
+patterns alone. A used flip-flop that feeds scanned logic is also a source that scan cannot control, so the
+faults that only it excites are lost too (R-39). The floorplan check and the cell-class report count spares
+apart from the flip-flops that must be on chains, and the cell-class report lists the used ones. The shift
+simulation passes over a spare flip-flop whose output is open, and fails on any other flip-flop without an
+output (R-36).
 
 Flow. The stage after global placement (``flow/scripts/spares.tcl``) adds the groups, ties them, joins the
-supplies and sets dont_touch. Detailed placement legalizes them with the rest, and the tree builder takes the
-flip-flops. The cell-class report counts spares as a class of their own, and utilization is reported with
-and without them. The outlines are as locked.
+supplies and then sets dont_touch, since global connection passes over dont_touch cells. Detailed placement
+legalizes them with the rest, and the tree builder takes the flip-flops. The cell-class report counts spares
+as a class of their own, and utilization is reported with and without them. The outlines are as locked.
 
 ECO to 862.5 MHz
 ----------------

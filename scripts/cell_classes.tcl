@@ -8,7 +8,7 @@ set combinational {^(A2O1A1I|A2O1A1O1I|AND[2-5]|AOI?[0-9]+|FA|HA|INV|MAJI?|NAND[
 set rules {
     logic       "synthesis logic"             any     combinational         {^_[0-9]+_$}
     logic       "synthesis buffers"           signal  {^BUF}                {^_[0-9]+_$}
-    flops       "flops"                       any     {^DFF}                {.}
+    flops       "flops"                       any     {^DFF}                {^(?!spare_)}
     scan        "scan flops"                  any     {^SDF}                {.}
     gates       "clock gates"                 any     {^ICG}                {.}
     clock       "tree builder"                clock   {^(BUF|INV|CKINV)}    {^(clkbuf_[0-9]|clkbuf_leaf_|clkload|delaybuf_)}
@@ -25,7 +25,8 @@ set rules {
     repair      "design repair, placement"    signal  {^BUF}                {^place[0-9]+$}
     repair      "setup repair, buffers"       signal  {^BUF}                {^(rebuffer|split)[0-9]*$}
     repair      "setup repair, cloned gates"  signal  combinational         {^clone[0-9]+$}
-    tie         "tie cells"                   any     {^TIE}                {.}
+    tie         "tie cells"                   any     {^TIE}                {^(?!spare_)}
+    spare       "spare cells, free"           any     {.}                   {^spare_}
     tap         "taps and end caps"           any     {^TAPCELL}            {.}
     fill        "fill and decap"              any     {^(FILLER|DECAP)}     {.}
     macros      "macros"                      any     {^block:}             {.}
@@ -40,6 +41,7 @@ set classes {
     hold_buffer "hold buffers"
     repair      "other repair cells"
     tie         "tie cells"
+    spare       "spare cells"
     tap         "tap cells"
     fill        "fill and decap"
     macros      "macros"
@@ -73,6 +75,7 @@ foreach {class origin net masters names} $rules {
     lappend patterns $class $origin $net $masters $names
     dict set origins $origin [list $class 0 0.0]
 }
+dict set origins "spare cells, used" [list spare 0 0.0]
 set totals {}
 foreach {class label} $classes {
     dict set totals $class [list 0 0.0]
@@ -115,6 +118,15 @@ foreach inst [$block getInsts] {
         continue
     }
     set origin [lindex $matches 0]
+
+    # A spare that drives a net is in use, its tie cell aside
+    if {$origin eq "spare cells, free" && ![string match TIE* $master_name]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set origin "spare cells, used"
+            }
+        }
+    }
     lassign [dict get $origins $origin] class count sum
     dict set origins $origin [list $class [incr count] [expr {$sum + $area}]]
     if {![dict exists $totals $class]} {

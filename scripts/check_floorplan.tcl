@@ -116,18 +116,26 @@ judge {$pin_layer ne "NULL" && [$pin_layer getRoutingLevel] <= $top_level} \
 
 # UTILIZATION
 set area 0.0
+set spare_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+    }
     incr cells
 }
 if {$cells == 0} {
     error "$design holds no instance"
 }
-set utilization [expr {100.0 * $area / ([$core dx] * [$core dy] / double($dbu * $dbu))}]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set utilization [expr {100.0 * $area / $core_area}]
 judge {abs($utilization - $target_utilization) <= $utilization_band} \
     [format "utilization: %.1f %% of the core, target %.0f +- %.0f" $utilization $target_utilization $utilization_band]
+puts [format "utilization without spare cells: %.1f %% (spares %.1f um2)" \
+    [expr {100.0 * ($area - $spare_area) / $core_area}] $spare_area]
 
 # MACROS
 set macros {}
@@ -305,9 +313,14 @@ judge {$above == 0} "routing: $above supply shapes above $top_layer"
 set excluded [dict get $settings SCAN_EXCLUDE]
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[[$inst getMaster] isSequential]} {
+            incr spare_flops
+        }
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
         set skip 0
@@ -323,6 +336,7 @@ foreach inst [$block getInsts] {
 }
 judge {[llength $scan_flops] > 0} "scan: [llength $scan_flops] scan flops"
 judge {$plain_flops == 0} "scan: $plain_flops flops outside the chains and not excluded"
+puts "scan: $spare_flops spare flops, off the chains"
 
 set enable [$block findBTerm scan_en]
 if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {

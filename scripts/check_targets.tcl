@@ -46,6 +46,24 @@ if {$cells == 0} {
 set share [expr {100.0 * [dict get $counts SLVT] / $cells}]
 report [expr {$share <= $slvt_limit}] [format "SLVT %.1f%% of %d cells, at most %.0f%%" $share $cells $slvt_limit]
 
+# UTILIZATION
+# Reported, with and without the spare cells. Fill is left out, macros and taps count.
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set used 0.0
+set spare 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare [expr {$spare + $area}]
+    }
+}
+puts [format "note  utilization %.1f%% of the core, %.1f%% without the %.1f um2 of spare cells" \
+    [expr {100.0 * $used / $core_area}] [expr {100.0 * ($used - $spare) / $core_area}] $spare]
+
 # PARTITIONS IN A ROW
 set partitions {}
 foreach inst [$block getInsts] {

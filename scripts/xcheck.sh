@@ -7,16 +7,25 @@ fail() {
     exit 1
 }
 
+# A revision names its own design file (rtl) or the level's synthesis netlist (netlist) as the third argument.
 level="${1:-}"
 view="${2:-rtl}"
+source_file="${3:-}"
+usage="usage: scripts/xcheck.sh tsu_port|hornbill_tsu [rtl|netlist] [design file or netlist]"
 case "$level" in
     tsu_port|hornbill_tsu) ;;
-    *) echo "usage: scripts/xcheck.sh tsu_port|hornbill_tsu [rtl|netlist]"; exit 2 ;;
+    *) echo "$usage"; exit 2 ;;
 esac
 case "$view" in
     rtl|netlist) ;;
-    *) echo "usage: scripts/xcheck.sh tsu_port|hornbill_tsu [rtl|netlist]"; exit 2 ;;
+    *) echo "$usage"; exit 2 ;;
 esac
+if [ "$view" = rtl ]; then
+    design="${source_file:-designs/$level.json}"
+else
+    design=""
+    top_netlist="${source_file:-build/$level/1_synth.v}"
+fi
 
 for tool in iverilog vvp python3 timeout; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
@@ -25,7 +34,15 @@ done
 FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 SIM_TIMEOUT="${SIM_TIMEOUT:-900}"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
-out="build/checks/xcheck/${level}_$view"
+suffix=""
+if [ -n "$source_file" ]; then
+    if [ "$view" = rtl ]; then
+        suffix="_$(basename "$source_file" .json)"
+    else
+        suffix="_$(basename "$(dirname "$source_file")")"
+    fi
+fi
+out="build/checks/xcheck/${level}_$view$suffix"
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -46,18 +63,18 @@ for folder in design.get("inc", []):
     print("-I" + folder)
 for name in design["files"]:
     print(name)
-' "designs/$level.json" > "$out/files.txt" || fail "cannot read designs/$level.json"
+' "$design" > "$out/files.txt" || fail "cannot read $design"
     while read -r entry; do
         case "$entry" in
             -I*) includes+=(-I "${entry#-I}") ;;
             *) sources+=("$entry") ;;
         esac
     done < "$out/files.txt"
-    [ ${#sources[@]} -gt 1 ] || fail "no files in designs/$level.json"
+    [ ${#sources[@]} -gt 1 ] || fail "no files in $design"
     sources+=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 else
     # The PDK has Verilog for the RVT cells only, and every threshold shares its function
-    netlists=("build/$level/1_synth.v")
+    netlists=("$top_netlist")
     if [ "$level" = hornbill_tsu ]; then
         netlists+=(build/tsu_port/1_synth.v)
     fi

@@ -16,7 +16,7 @@ gds = "build/hornbill_tsu_metal/6_final.gds"
 
 [frozen]
 start = "build/hornbill_tsu_eco/6_final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 [[timing.clock]]
 name = "clk_cap"
@@ -100,3 +100,74 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# MUTANTS
+# The revision changes tsu_regs and tsu_stats alone, so the draw is taken from them. The other modules'
+# mutants are judged in the 862.5 MHz revision, whose bench this one extends.
+[[mutants.keep]]
+module = "tsu_clkgate"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_sram_hist"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_time"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_servo"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_hist"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_corr"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_resq"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_port_regs"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_port"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_sync2"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_sram_stats"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_reset_sync"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_ahb"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_cfg_cdc"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_ref_cdc"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "tsu_status"
+reason = "unchanged from the 862.5 MHz revision"
+
+[[mutants.keep]]
+module = "hornbill_tsu"
+reason = "the revision adds only the wires from each statistics unit's flags to the decode"

@@ -13,8 +13,10 @@ LIST_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.arg
 SHARED_FILES = rtl/tsu_pkg.sv rtl/tsu_sync2.sv rtl/tsu_clkgate.sv
 PORT_FILES := $(filter-out $(SHARED_FILES),$(shell $(LIST_FILES) $(PROJECT_DIR)/designs/tsu_port.json))
 TOP_FILES := $(filter-out $(PORT_FILES),$(shell $(LIST_FILES) $(PROJECT_DIR)/designs/hornbill_tsu.json))
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(TOP_FILES))
-export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+# The LAT_CLAMP revision reads a patched copy of the RTL from RTL_ROOT.
+RTL_ROOT ?= $(PROJECT_DIR)
+export VERILOG_FILES ?= $(addprefix $(RTL_ROOT)/,$(TOP_FILES))
+export VERILOG_INCLUDE_DIRS = $(RTL_ROOT)/rtl
 export SYNTH_HDL_FRONTEND = slang
 
 # MACROS
@@ -77,6 +79,20 @@ export MAX_FANOUT = 24
 export PARTITION_WIRE_LENGTH = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# SPARE CELLS
+# Placed after global placement for later metal-only changes. Each group holds two flip-flops on the
+# capture clock, gates, a buffer and two delay cells for hold, with one tie cell for all its inputs. The top's
+# groups have two XOR2, since a flag taken from the statistics' subtraction can need a few of its bits again.
+export SPARE_GROUP = DFFHQNx1_ASAP7_75t_L 2 NAND2xp5_ASAP7_75t_L 3 NOR2xp33_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 2 \
+    AOI21xp5_ASAP7_75t_L 2 OAI21xp5_ASAP7_75t_L 2 AOI22xp5_ASAP7_75t_L 2 XOR2xp5_ASAP7_75t_L 2 \
+    BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCK = clk_cap
+# Region name, its units and its groups: 34 groups, about 2% of the cell area. The decode has its own
+# region, apart from the crossing and the AHB slave, so that its spares sit beside it.
+export SPARE_REGIONS = regs u_regs.* 8 bus u_cfg_cdc.*,u_ahb.* 3 stats0 u_stats0.* 5 stats1 u_stats1.* 5 \
+    stats2 u_stats2.* 5 stats3 u_stats3.* 5 ref u_ref_cdc.*,u_status.* 3
 
 # CLOCK TREE
 # From here on the design is repaired at SS and FF, the corners at which sign-off times setup and hold.

@@ -11,11 +11,15 @@ proc top_repair_design {} {
     foreach net [get_nets -of_objects $inputs] {
         dict set partition_nets [get_full_name $net] 1
     }
+    # Nets that are dont_touch already, such as the spare cells' ties, stay so afterwards.
+    set block [ord::get_db_block]
     set others {}
     foreach net [get_nets *] {
-        if {![dict exists $partition_nets [get_full_name $net]]} {
-            lappend others $net
-        }
+        set name [get_full_name $net]
+        if {[dict exists $partition_nets $name]} continue
+        set db_net [$block findNet $name]
+        if {$db_net ne "NULL" && [$db_net isDoNotTouch]} continue
+        lappend others $net
     }
     set_dont_touch $others
     repair_design -max_wire_length $::env(PARTITION_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \

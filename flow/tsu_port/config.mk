@@ -103,6 +103,18 @@ export MAX_FANOUT = 24
 # Buffer of the scan enable tree, sized afterwards by repair_design
 export SCAN_EN_BUFFER = BUFx4f_ASAP7_75t_L
 
+# SPARE CELLS
+# Placed after global placement for later metal-only changes. Each group holds two flip-flops on the
+# capture clock, gates, a buffer and two delay cells for hold, with one tie cell for all its inputs.
+export SPARE_GROUP = DFFHQNx1_ASAP7_75t_L 2 NAND2xp5_ASAP7_75t_L 3 NOR2xp33_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 2 \
+    AOI21xp5_ASAP7_75t_L 2 OAI21xp5_ASAP7_75t_L 2 AOI22xp5_ASAP7_75t_L 2 XOR2xp5_ASAP7_75t_L 1 \
+    BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCK = clk_cap
+# Region name, its units and its groups: 28 groups, about 1% of the cell area
+export SPARE_REGIONS = servo u_servo.*,u_time.* 10 tx u_corr_tx.*,u_hist_tx.* 6 rx u_corr_rx.*,u_hist_rx.* 6 \
+    regs u_regs.*,u_resq.* 6
+
 # CLOCK TREE
 # From here on the design is repaired at SS and FF, the corners at which sign-off times setup and hold.
 CORNERS = slow fast

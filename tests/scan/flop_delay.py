@@ -30,6 +30,9 @@ for module in re.split(r"(?<=\bendmodule\b)", text):
     # OUTPUT NETS
     for flop in FLOP.finditer(module):
         output = OUTPUT.search(module, flop.start(2), flop.end(2))
+        # An unused spare flop has its output open, which the netlist leaves out
+        if output is None and flop.group(1).lstrip("\\").startswith("spare_"):
+            continue
         if output is None:
             sys.exit(f"{arguments.netlist}: flop {flop.group(1)} has no Q or QN pin")
         if not output.group(1).strip():

@@ -1,0 +1,390 @@
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# METAL-ONLY ECO ON THE ROUTED TOP
+# The patch from metal_patch.py is built from spare cells that the base placed and tied. Each patch cell
+# takes the nearest free spare of its master, the spares' inputs leave their tie nets, and only the nets
+# whose pins change lose their wires and are routed again. No cell is added, removed, moved or resized.
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+set dbu [$block getDbUnitsPerMicron]
+if {![grt::have_routes]} {
+    error "$::env(STAGE_INPUT) holds no global route"
+}
+set report [open $reports/5_3_metal.rpt w]
+proc note {text} {
+    puts $::report $text
+    puts $text
+}
+
+# PARASITICS AND TIMING BEFORE
+read_sdc $::env(SDC_FILE)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+proc timing_line {label} {
+    note [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at FF" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+timing_line "before"
+
+# SNAPSHOT
+set before_cells {}
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+}
+
+# PATCH
+set flops {}
+set gates {}
+set connections {}
+set endpoints {}
+set file [open $::env(METAL_PATCH)]
+while {[gets $file line] >= 0} {
+    switch -- [lindex $line 0] {
+        flop { lappend flops [lindex $line 1] }
+        gate { dict set gates [lindex $line 1] [lindex $line 2] }
+        connect { lappend connections [lrange $line 1 end] }
+        endpoint { lappend endpoints [lrange $line 1 end] }
+        default { error "unknown patch line: $line" }
+    }
+}
+close $file
+note "patch: [llength $flops] flip-flops, [dict size $gates] gates, [llength $endpoints] endpoints moved"
+foreach register $flops {
+    dict set gates $register DFFHQNx1_ASAP7_75t_L
+}
+
+# SPARES
+# A spare is free while its output is open. Its group and region come from its name.
+set free {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match *_tie $name]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        dict lappend free [[$inst getMaster] getName] $inst
+    }
+}
+
+# NET REFERENCES
+# A source is a base pin's net, a port's net, a patch gate's output or a new register's output.
+proc base_net {kind args} {
+    set block [ord::get_db_block]
+    if {$kind eq "port"} {
+        set bterm [$block findBTerm [lindex $args 0]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "no net on port [lindex $args 0]"
+        }
+        return [$bterm getNet]
+    }
+    lassign $args name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no net on $name/$pin"
+    }
+    return [$iterm getNet]
+}
+
+proc getdef {dictionary key} {
+    if {[dict exists $dictionary $key]} {
+        return [dict get $dictionary $key]
+    }
+    return {}
+}
+
+# PLACEMENT TARGETS
+# Each patch cell aims at the mean place of the base pins that it joins, and a cell that joins only other
+# patch cells at the mean of their aims.
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set anchors {}
+set neighbours {}
+foreach connection $connections {
+    set cell [lindex $connection 0]
+    set source [lrange $connection 2 end]
+    switch -- [lindex $source 0] {
+        pin {
+            dict lappend anchors $cell [location [$block findInst [lindex $source 1]]]
+        }
+        port {
+            set box [[lindex [[$block findBTerm [lindex $source 1]] getBPins] 0] getBBox]
+            dict lappend anchors $cell [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        gate - flop {
+            dict lappend neighbours $cell [lindex $source 1]
+            dict lappend neighbours [lindex $source 1] $cell
+        }
+    }
+}
+foreach endpoint $endpoints {
+    lassign $endpoint name pin kind source
+    dict lappend anchors $source [location [$block findInst $name]]
+}
+set aims {}
+dict for {cell master} $gates {
+    if {[dict exists $anchors $cell]} {
+        set points [dict get $anchors $cell]
+        dict set aims $cell [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    dict for {cell master} $gates {
+        if {[dict exists $anchors $cell] || ![dict exists $neighbours $cell]} continue
+        set points [lmap other [dict get $neighbours $cell] {
+            if {![dict exists $aims $other]} continue
+            dict get $aims $other
+        }]
+        if {[llength $points]} {
+            dict set aims $cell [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+        }
+    }
+}
+
+# ASSIGNMENT
+# Cells with the most base pins choose first, each the nearest free spare of its master.
+set order [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [getdef $::anchors $a]] - [llength [getdef $::anchors $b]]}
+}}} [dict keys $gates]]
+set spare_of {}
+set distances {}
+set pin_map {}
+set substituted 0
+foreach cell $order {
+    set master [dict get $gates $cell]
+    if {![dict exists $aims $cell]} {
+        error "patch cell $cell has no placement aim"
+    }
+    lassign [dict get $aims $cell] x y
+    set best ""
+    set best_distance 0
+    foreach inst [getdef $free $master] {
+        lassign [location $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" && [string match INVx1_* $master]} {
+        # Out of inverters, a NAND2 or NOR2 with both inputs on one net serves
+        foreach twin {NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L} {
+            foreach inst [getdef $free $twin] {
+                lassign [location $inst] sx sy
+                set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                    set master $twin
+                }
+            }
+        }
+        if {$best ne ""} {
+            dict set pin_map $cell A {A B}
+            incr substituted
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare $master left for patch cell $cell"
+    }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    dict set spare_of $cell $best
+    lappend distances [expr {$best_distance / double($dbu)}]
+}
+note [format "assignment: %d spares, %.1f um from their aims on average, %.1f um at most, %d inverters on NAND2 or NOR2" \
+    [llength $order] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances] \
+    $substituted]
+
+# EDITS
+# The global router follows every edit from here, so that the changed nets get new guides.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set dirty {}
+proc touch {net} {
+    dict set ::dirty [$net getName] $net
+}
+
+# Used spares leave dont_touch, and so do their tie nets while their pins come off.
+set ties {}
+dict for {cell inst} $spare_of {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+            dict set ties [$net getName] $net
+            $net setDoNotTouch 0
+        }
+    }
+}
+
+# Outputs first, so that every source net exists when the inputs join it
+set output_net {}
+dict for {cell inst} $spare_of {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [odb::dbNet_create $block eco_[regsub -all {[^A-Za-z0-9_]} $cell _]]
+            $iterm connect $net
+            dict set output_net $cell $net
+            touch $net
+        }
+    }
+}
+proc source_net {source} {
+    switch -- [lindex $source 0] {
+        pin { return [base_net pin {*}[lrange $source 1 end]] }
+        port { return [base_net port [lindex $source 1]] }
+        gate - flop { return [dict get $::output_net [lindex $source 1]] }
+    }
+    error "unknown source $source"
+}
+foreach connection $connections {
+    set source [lrange $connection 2 end]
+    lassign $connection cell pin
+    set pins $pin
+    if {[dict exists $pin_map $cell $pin]} {
+        set pins [dict get $pin_map $cell $pin]
+    }
+    foreach spare_pin $pins {
+        set iterm [[dict get $spare_of $cell] findITerm $spare_pin]
+        if {$iterm eq "NULL"} {
+            error "spare of $cell has no pin $spare_pin"
+        }
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            touch $old
+            $iterm disconnect
+        }
+        set net [source_net $source]
+        $iterm connect $net
+        touch $net
+    }
+}
+foreach endpoint $endpoints {
+    lassign $endpoint name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    set net [source_net [lrange $endpoint 2 end]]
+    $iterm connect $net
+    touch $net
+}
+
+# Every input of a used spare must now be off its tie
+dict for {cell inst} $spare_of {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie [[$iterm getNet] getName]]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] of patch cell $cell is still tied"
+            }
+        }
+    }
+}
+dict for {name net} $ties {
+    $net setDoNotTouch 1
+}
+dict for {cell inst} $spare_of {
+    if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# TIMING AT PLACEMENT
+# The changed nets are estimated from placement, every other net keeps its extracted wires.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+timing_line "patch placed, new nets estimated"
+set patch_pins {}
+dict for {cell net} $output_net {
+    lappend patch_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+}
+report_checks -path_delay max -through [concat {*}$patch_pins] -group_path_count 5 -fields {fanout capacitance slew} \
+    -digits 1 > $reports/5_3_metal_placed_setup.rpt
+report_checks -path_delay min -through [concat {*}$patch_pins] -group_path_count 5 -digits 1 \
+    > $reports/5_3_metal_placed_hold.rpt
+
+# WIRES
+set destroyed 0
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+note "wires: [dict size $dirty] nets touched, $destroyed of them had wires"
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_3_metal_drc.rpt -drc_report_iter_step 5 -verbose 1
+set markers [detailed_route_num_drvs]
+if {$markers != 0} {
+    error "$markers routing violations remain after the ECO, see $reports/5_3_metal_drc.rpt"
+}
+if {[check_antennas -report_file $reports/5_3_metal_antennas.rpt] != 0} {
+    error "antenna violations after the ECO"
+}
+if {![design_is_routed]} {
+    error "some nets are left unrouted after the ECO"
+}
+
+# FROZEN BASE
+# No cell may have moved, changed master or appeared.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        error "the ECO added $name"
+    }
+    if {[dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]} {
+        error "the ECO moved or changed $name"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $before_cells]} {
+    error "the ECO removed cells"
+}
+
+# SPARES USED AND LEFT
+set used {}
+dict for {cell inst} $spare_of {
+    regexp {^spare_(.+)_\d+_\d+$} [$inst getName] -> region
+    dict incr used "$region [[$inst getMaster] getName]"
+}
+dict for {key count} [lsort -stride 2 $used] {
+    puts $report "used  $key $count"
+}
+dict for {master insts} $free {
+    puts $report "left  $master [llength $insts]"
+}
+dict for {cell inst} $spare_of {
+    puts $report "cell  $cell [$inst getName] [[$inst getMaster] getName]"
+}
+dict for {name net} $dirty {
+    puts $report "net   $name"
+}
+close $report
+
+write_db $::env(STAGE_OUTPUT)
