@@ -81,7 +81,8 @@
    "+test=resets",
    "+test=epoch",
    "+test=eco",
-   "+test=load_access"
+   "+test=load_access",
+   "+test=lat_clamp"
   ],
   "timescale": "1ns/1ps"
  },

@@ -337,7 +337,7 @@ set of rows comes from one review, of one subject, on the material listed.
    * - R-43
      - Each tie cell drives 41 inputs, so the stage reports gain 28 (partition) and 36 (top) fanout entries.
      - low
-     - None. No limit of sign-off or the SDC binds a tie net, and the entries are named ``spare_*_tie``.
+     - None. No limit of sign-off or the SDC binds a tie net, and the entries are named ``spare_*_low``.
      - stage reports
    * - R-44
      - Sorted together along the strip (165 um), the decode, crossing and AHB slave put 10 of the 24 spare

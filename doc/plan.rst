@@ -744,3 +744,44 @@ the raised revision before enabling the servo.
 - Each round records WNS, TNS and changed instances per level (``scripts/eco_rounds.py``), and sign-off's
   ``frozen`` check compares each revision with its base database. The ECO netlist is proved equivalent to the
   frozen synthesis netlist.
+
+LAT_CLAMP revision
+------------------
+
+The LAT_CLAMP revision is the 862.5 MHz revision with the latency clamp flags of Hornbill-TSU interface,
+section LAT_CLAMP revision, added in metal only. Its RTL is the frozen RTL with the patch in
+``eco/lat_clamp/rtl.patch``, and its bench the 862.5 MHz revision's bench with ``eco/lat_clamp/tb.patch``.
+The partitions are those of the 862.5 MHz revision.
+
+Logic. Each ``tsu_stats`` registers two flags one cycle after stage R, ``clamp_zero`` = take AND
+difference bit 63 and ``clamp_sat`` = take AND NOT bit 63 AND (bits 62 to 40 not all 0). They have no reset,
+because take is 0 from the first cycle of a capture reset, so both are 0 when it ends. ``tsu_regs`` holds
+LAT_CLAMP as eight sticky bits, set by the flags a cycle later and cleared by a write of 1 in the cycle of
+the decode, with the set winning. So a flag is set two cycles after its result leaves stage R, in the cycle
+in which stage W writes the result back. Offset 0x000C reads the bits and no longer ends in ERROR.
+
+The flags are taken at the end of stage R, where the subtraction ends, because stage M holds only the
+clamped latency, which cannot tell a clamped result from a real 0 or 2^32 - 1. Stage R has 280 to 420 ps of
+setup slack at 862.5 MHz in the routed top, enough for one more gate and a wire to a spare flip-flop.
+
+ECO. The stage works on the signed-off 862.5 MHz top database.
+
+- ``flow/scripts/metal_patch.py`` compares the patched RTL's synthesis with the top's final netlist. Both
+  are simulated on the same patterns, with registers, ports and macro outputs as shared inputs and scan
+  held off, and every net of the synthesis whose pattern a base net shares in either polarity is proved
+  equal to it by z3. Endpoints (register D pins, macro inputs, outputs) whose function changed or that are
+  new are found the same way.
+- The patch is the synthesis logic between those endpoints and the proved nets. Where a gate has no equal in
+  the base, the tool first looks for an AND, OR or XOR of a few base nets that gives it, or a function of a
+  few nets below it, and proves that too. Counterexamples become new patterns for the next choice. ABC then
+  maps the patch onto the gate types that the spares offer.
+- ``flow/scripts/metal_eco.tcl`` gives each patch cell the nearest free spare of its master, seeking the
+  mean place of the base pins that the cell joins. An inverter may take a NAND2 or NOR2 with both inputs on
+  one net. New registers take spare flip-flops, which are already on the capture tree. Used spares come
+  off their tie nets, the moved endpoints leave their old nets, and only the nets whose pins changed lose
+  their wires and are routed again. The stage reports the placed timing through the patch before it
+  routes, checks routing, antennas and open nets, and stops if any cell moved, changed master or appeared.
+- ``signoff/hornbill_tsu_metal.toml`` signs the revision off with the top's locked limits at 862.5 MHz, the
+  patched RTL's synthesis for equivalence, and a frozen table that keeps base layers, placement, clock
+  tree, ports, pins, pin order and outline of the 862.5 MHz top. ``scripts/metal_diff.py`` lists the nets and
+  layers whose wiring changed.

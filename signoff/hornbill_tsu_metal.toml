@@ -102,46 +102,14 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # MUTANTS
-# The revision changes tsu_regs and tsu_stats alone, so the draw is taken from them. The other modules'
-# mutants are judged in the 862.5 MHz revision, whose bench this one extends.
+# The revision changes tsu_regs and tsu_stats, and the top's wiring between them, so the draw is taken from
+# those. The other modules' mutants are judged in the 862.5 MHz revision, whose bench this one extends.
 [[mutants.keep]]
 module = "tsu_clkgate"
 reason = "unchanged from the 862.5 MHz revision"
 
 [[mutants.keep]]
-module = "tsu_sram_hist"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_time"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_servo"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_hist"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_corr"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_resq"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_port_regs"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
 module = "tsu_port"
-reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "tsu_sync2"
 reason = "unchanged from the 862.5 MHz revision"
 
 [[mutants.keep]]
@@ -167,7 +135,3 @@ reason = "unchanged from the 862.5 MHz revision"
 [[mutants.keep]]
 module = "tsu_status"
 reason = "unchanged from the 862.5 MHz revision"
-
-[[mutants.keep]]
-module = "hornbill_tsu"
-reason = "the revision adds only the wires from each statistics unit's flags to the decode"

@@ -29,6 +29,8 @@ proc timing_line {label} {
 timing_line "before"
 
 # SNAPSHOT
+# Fill comes out for the route and goes back in the final stage, as in the base.
+remove_fillers
 set before_cells {}
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
@@ -72,6 +74,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Flattened names keep their brackets escaped in the database
+proc db_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
 # NET REFERENCES
 # A source is a base pin's net, a port's net, a patch gate's output or a new register's output.
 proc base_net {kind args} {
@@ -84,10 +99,7 @@ proc base_net {kind args} {
         return [$bterm getNet]
     }
     lassign $args name pin
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "no instance $name"
-    }
+    set inst [db_inst $name]
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "no net on $name/$pin"
@@ -116,7 +128,7 @@ foreach connection $connections {
     set source [lrange $connection 2 end]
     switch -- [lindex $source 0] {
         pin {
-            dict lappend anchors $cell [location [$block findInst [lindex $source 1]]]
+            dict lappend anchors $cell [location [db_inst [lindex $source 1]]]
         }
         port {
             set box [[lindex [[$block findBTerm [lindex $source 1]] getBPins] 0] getBBox]
@@ -130,82 +142,136 @@ foreach connection $connections {
 }
 foreach endpoint $endpoints {
     lassign $endpoint name pin kind source
-    dict lappend anchors $source [location [$block findInst $name]]
+    dict lappend anchors $source [location [db_inst $name]]
 }
-set aims {}
-dict for {cell master} $gates {
-    if {[dict exists $anchors $cell]} {
-        set points [dict get $anchors $cell]
-        dict set aims $cell [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
-    }
+proc mean {points} {
+    list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 }
-for {set pass 0} {$pass < 20} {incr pass} {
-    dict for {cell master} $gates {
-        if {[dict exists $anchors $cell] || ![dict exists $neighbours $cell]} continue
-        set points [lmap other [dict get $neighbours $cell] {
-            if {![dict exists $aims $other]} continue
-            dict get $aims $other
-        }]
-        if {[llength $points]} {
-            dict set aims $cell [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-                [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+proc find_aims {cells} {
+    set aims {}
+    foreach cell $cells {
+        if {[dict exists $::anchors $cell]} {
+            dict set aims $cell [mean [dict get $::anchors $cell]]
         }
     }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        foreach cell $cells {
+            if {[dict exists $::anchors $cell] || ![dict exists $::neighbours $cell]} continue
+            set points [lmap other [dict get $::neighbours $cell] {
+                if {![dict exists $aims $other]} continue
+                dict get $aims $other
+            }]
+            if {[llength $points]} {
+                dict set aims $cell [mean $points]
+            }
+        }
+    }
+    return $aims
 }
 
 # ASSIGNMENT
-# Cells with the most base pins choose first, each the nearest free spare of its master.
-set order [lsort -decreasing -command {apply {{a b} {
-    expr {[llength [getdef $::anchors $a]] - [llength [getdef $::anchors $b]]}
-}}} [dict keys $gates]]
+# Nearest free spare of the cell's master to its aim. An inverter may take a NAND2 or NOR2 with both inputs
+# on one net once the inverters run out.
 set spare_of {}
 set distances {}
 set pin_map {}
 set substituted 0
+proc assign {cell master x y {prefix spare_*}} {
+    global free spare_of distances pin_map substituted
+    set best ""
+    set best_distance 0
+    set masters [list $master]
+    if {[string match INVx1_* $master]} {
+        lappend masters NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+    }
+    foreach candidate $masters {
+        foreach inst [getdef $free $candidate] {
+            if {![string match $prefix [$inst getName]]} continue
+            lassign [location $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+                set chosen $candidate
+            }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    if {$chosen ne $master} {
+        dict set pin_map $cell A {A B}
+        incr substituted
+    }
+    dict set free $chosen [lsearch -all -inline -not -exact [dict get $free $chosen] $best]
+    dict set spare_of $cell $best
+    lappend distances [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return $best
+}
+
+# New registers take a spare flip-flop in the region of their unit, found by the same patterns that placed
+# the spares, nearest to their aim. Their places then anchor the gates around them.
+set register_regions {}
+foreach {region patterns groups} $::env(SPARE_REGIONS) {
+    foreach pattern [split $patterns ,] {
+        lappend register_regions $pattern $region
+    }
+}
+set flop_aims [find_aims [dict keys $gates]]
+foreach register $flops {
+    set region ""
+    foreach {pattern name} $register_regions {
+        if {[string match $pattern $register]} {
+            set region $name
+            break
+        }
+    }
+    if {$region eq ""} {
+        error "no spare region matches the new register $register"
+    }
+    set spares [lmap inst [getdef $free DFFHQNx1_ASAP7_75t_L] {
+        if {![string match spare_${region}_* [$inst getName]]} continue
+        set inst
+    }]
+    if {![llength $spares]} {
+        error "no free spare flip-flop in region $region for $register"
+    }
+    if {[dict exists $flop_aims $register]} {
+        lassign [dict get $flop_aims $register] x y
+    } else {
+        lassign [mean [lmap inst $spares {location $inst}]] x y
+    }
+    if {[assign $register DFFHQNx1_ASAP7_75t_L $x $y spare_${region}_*] eq ""} {
+        error "no free spare flip-flop in region $region for $register"
+    }
+}
+dict for {cell others} $neighbours {
+    foreach other $others {
+        if {[dict exists $spare_of $other]} {
+            dict lappend anchors $cell [location [dict get $spare_of $other]]
+        }
+    }
+}
+
+# Gates with the most fixed pins choose first
+set logic [lmap cell [dict keys $gates] {if {$cell in $flops} continue; set cell}]
+set aims [find_aims $logic]
+set order [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [getdef $::anchors $a]] - [llength [getdef $::anchors $b]]}
+}}} $logic]
 foreach cell $order {
-    set master [dict get $gates $cell]
     if {![dict exists $aims $cell]} {
         error "patch cell $cell has no placement aim"
     }
     lassign [dict get $aims $cell] x y
-    set best ""
-    set best_distance 0
-    foreach inst [getdef $free $master] {
-        lassign [location $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
+    if {[assign $cell [dict get $gates $cell] $x $y] eq ""} {
+        error "no free spare [dict get $gates $cell] left for patch cell $cell"
     }
-    if {$best eq "" && [string match INVx1_* $master]} {
-        # Out of inverters, a NAND2 or NOR2 with both inputs on one net serves
-        foreach twin {NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L} {
-            foreach inst [getdef $free $twin] {
-                lassign [location $inst] sx sy
-                set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $inst
-                    set best_distance $distance
-                    set master $twin
-                }
-            }
-        }
-        if {$best ne ""} {
-            dict set pin_map $cell A {A B}
-            incr substituted
-        }
-    }
-    if {$best eq ""} {
-        error "no free spare $master left for patch cell $cell"
-    }
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-    dict set spare_of $cell $best
-    lappend distances [expr {$best_distance / double($dbu)}]
 }
 note [format "assignment: %d spares, %.1f um from their aims on average, %.1f um at most, %d inverters on NAND2 or NOR2" \
-    [llength $order] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances] \
+    [dict size $spare_of] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances] \
     $substituted]
 
 # EDITS
@@ -228,7 +294,7 @@ dict for {cell inst} $spare_of {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
             dict set ties [$net getName] $net
             $net setDoNotTouch 0
         }
@@ -279,7 +345,7 @@ foreach connection $connections {
 }
 foreach endpoint $endpoints {
     lassign $endpoint name pin
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[db_inst $name] findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
@@ -293,8 +359,10 @@ foreach endpoint $endpoints {
 # Every input of a used spare must now be off its tie
 dict for {cell inst} $spare_of {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie [[$iterm getNet] getName]]} {
-            if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
                 error "[$inst getName]/[[$iterm getMTerm] getName] of patch cell $cell is still tied"
             }
         }
@@ -324,6 +392,11 @@ report_checks -path_delay max -through [concat {*}$patch_pins] -group_path_count
     -digits 1 > $reports/5_3_metal_placed_setup.rpt
 report_checks -path_delay min -through [concat {*}$patch_pins] -group_path_count 5 -digits 1 \
     > $reports/5_3_metal_placed_hold.rpt
+# The spares are chosen on this timing, so a setup miss here stops the stage before any wire changes.
+set placed_setup [sta::worst_slack -max]
+if {$placed_setup < 0} {
+    error "setup misses by [format %.1f [expr {-$placed_setup}]] ps with the patch placed, see 5_3_metal_placed_setup.rpt"
+}
 
 # WIRES
 set destroyed 0
@@ -339,7 +412,30 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_3_metal_drc.rpt -drc_report_iter_step 5 -verbose 1
+# A pin that the router finds no access to stops it, on nets the ECO never touched. Those nets lose their
+# wires too, and the route runs again.
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/5_3_metal_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+        break
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> name pin]} {
+        error $message
+    }
+    set name [string map {\\ {}} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "router stopped on $name/$pin, which is not an instance: $message"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        touch $net
+    }
+    note "route stopped on $name/$pin without access, its nets are routed again"
+}
 set markers [detailed_route_num_drvs]
 if {$markers != 0} {
     error "$markers routing violations remain after the ECO, see $reports/5_3_metal_drc.rpt"

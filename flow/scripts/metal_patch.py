@@ -205,8 +205,12 @@ class Netlist:
                         self.free[bit] = f"port:{label}"
                 else:
                     self.endpoints[f"port:{label}"] = bit
-        for name, cell in self.cells.items():
+        for name, cell in list(self.cells.items()):
             kind = cell["type"]
+            # Fill and taps have no signal pin and no Liberty cell
+            if kind not in library and not cell["connections"]:
+                del self.cells[name]
+                continue
             if kind not in library:
                 fail(f"{path}: no Liberty cell for {kind} ({name})")
             model = library[kind]
@@ -777,7 +781,7 @@ class Patch:
         if not hasattr(self, "base_support"):
             self.supports()
         support = self.new_support[bit]
-        for attempt in range(24):
+        for attempt in range(64):
             table = self.choose_function(bit, support)
             if table is None:
                 return None

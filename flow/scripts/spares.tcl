@@ -78,7 +78,7 @@ foreach {region patterns groups} $::env(SPARE_REGIONS) {
 
         # Every input of the group is held low by the group's own tie cell.
         set prefix spare_${region}_$index
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
         [$tie findITerm L] connect $tie_net
         set cells [list $tie]
