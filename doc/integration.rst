@@ -129,6 +129,11 @@ files is the one to use for pattern mapping. It is not the order of placement.
 ``clk_cap`` in the block's timing views. It must settle within that window before a capture edge. Shift runs
 at 100 MHz, and a ``scan_en`` change at the functional clock rate (launch off shift) is not signed off.
 
+From release 1.2 both levels carry spare cells for metal-only changes (Hornbill-TSU specification, section
+Spare cells). Their flip-flops are plain ``DFFHQNx1`` cells off the chains, so a flip-flop that a change
+puts to use is neither loaded nor unloaded by scan. Pattern generation must take the netlist of the
+revision that is built, since the spares' connections differ between revisions.
+
 Power
 -----
 

@@ -89,6 +89,8 @@ export SPARE_GROUP = DFFHQNx1_ASAP7_75t_L 2 NAND2xp5_ASAP7_75t_L 3 NOR2xp33_ASAP
     BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 2
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_CLOCK = clk_cap
+# A group's flip-flops go beside the region's nearest flip-flop on the ungated clock
+export SPARE_FLOPS_AT_LEAVES = 1
 # Region name, its units and its groups: 34 groups, about 2% of the cell area. The decode has its own
 # region, apart from the crossing and the AHB slave, so that its spares sit beside it.
 export SPARE_REGIONS = regs u_regs.* 8 bus u_cfg_cdc.*,u_ahb.* 3 stats0 u_stats0.* 5 stats1 u_stats1.* 5 \

@@ -378,12 +378,10 @@ dict for {cell inst} $spare_of {
 }
 
 # TIMING AT PLACEMENT
-# The changed nets are estimated from placement, every other net keeps its extracted wires.
+# Every net is estimated from placement here, since a SPEF read after the estimate replaces the new nets'
+# estimates too.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
-timing_line "patch placed, new nets estimated"
+timing_line "patch placed, nets estimated"
 set patch_pins {}
 dict for {cell net} $output_net {
     lappend patch_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]

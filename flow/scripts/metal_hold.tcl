@@ -24,14 +24,30 @@ note [format "before: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" [sta::wor
 # SHORT ENDPOINTS
 # An HB1 gives about 12 ps at FF with a short wire, the figure that sizes each chain.
 set delay_step 12.0
+# Endpoints on the patch are held to the margin, the rest only to 0 ps, since the base met its own hold.
+set patched {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                dict set patched [$load getId] 1
+            }
+        }
+    }
+}
 set short {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $margin] {
-    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
     set slack [get_property $path_end slack]
-    dict set short [get_full_name $pin] [expr {int(ceil(($margin - $slack) / $delay_step))}]
+    if {$iterm eq "NULL" || [string match *dbBTerm* $iterm]} {
+        error "hold misses at a port or an unknown pin: [get_full_name [get_property $path_end endpoint]]"
+    }
+    if {$slack >= 0 && ![dict exists $patched [$iterm getId]]} continue
+    dict set short $iterm [expr {int(ceil(($margin - $slack) / $delay_step))}]
 }
-note "hold: [dict size $short] endpoints under $margin ps"
+note "hold: [dict size $short] endpoints to repair, under $margin ps on the patch or under 0 ps elsewhere"
 if {[dict size $short] == 0} {
     close $report
     write_db $::env(STAGE_OUTPUT)
@@ -66,15 +82,9 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -start_incremental
 set dirty {}
 set used_cells 0
-dict for {pin_name count} $short {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set pin [string range $pin_name [expr {$split + 1}] end]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "no instance $inst_name for short endpoint $pin_name"
-    }
-    set iterm [$inst findITerm $pin]
+dict for {iterm count} $short {
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
     dict set dirty [$net getName] $net
     lassign [location $inst] x y

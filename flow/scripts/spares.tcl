@@ -44,6 +44,7 @@ set total_area 0.0
 set spare_cells {}
 foreach {region patterns groups} $::env(SPARE_REGIONS) {
     set points {}
+    set ungated {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set hit 0
@@ -55,7 +56,12 @@ foreach {region patterns groups} $::env(SPARE_REGIONS) {
         }
         if {!$hit || [[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend points $point
+        set clock_pin [$inst findITerm CLK]
+        if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] eq $clock_net} {
+            lappend ungated $point
+        }
     }
     if {[llength $points] < $groups} {
         error "spares: region $region ($patterns) has [llength $points] cells for $groups groups"
@@ -100,10 +106,31 @@ foreach {region patterns groups} $::env(SPARE_REGIONS) {
             }
         }
 
+        # With SPARE_FLOPS_AT_LEAVES, the flip-flops sit beside the region's nearest flip-flop on the
+        # ungated clock, so that the tree puts them on a leaf that is already there. Alone on a leaf of
+        # their own at the top, they and the clock gates beside them broke the clock slew limit.
+        set at_leaves 0
+        if {[info exists ::env(SPARE_FLOPS_AT_LEAVES)] && $::env(SPARE_FLOPS_AT_LEAVES) && [llength $ungated]} {
+            set at_leaves 1
+            set nearest [lindex [lsort -integer -index 0 [lmap point $ungated {
+                list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+            }]] 0]
+            set flop_x [expr {min(max([lindex $nearest 1], [$core xMin]), [$core xMax] - $cluster_width)}]
+            set flop_y [expr {min(max([lindex $nearest 2] + $row_height, [$core yMin]), [$core yMax] - $row_height)}]
+        }
         set column 0
         set row 0
+        set flop_column 0
         foreach inst $cells {
             set width [[$inst getMaster] getWidth]
+            if {$at_leaves && [[$inst getMaster] isSequential]} {
+                $inst setLocation [expr {$flop_x + $flop_column}] $flop_y
+                $inst setPlacementStatus PLACED
+                incr flop_column $width
+                incr total_cells
+                set total_area [expr {$total_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+                continue
+            }
             if {$column > 0 && $column + $width > $cluster_width} {
                 set column 0
                 incr row

@@ -13,13 +13,22 @@ second revision at 862.5 MHz reached by timing ECO.
 memories, with the top's logic in the north strip coloured by unit. Pictures in `runs/pics` are drawn by
 `make layout-pictures`; unit colours of unnamed logic cells are inferred from their connections.*
 
-**Status: release 1.1 (commit d2b6465) is signed off.** It takes most hold cells and repair buffers
-out of both levels of release 1.0 (commit 7587542) without easing any target. One clean `make signoff
-RECORD=1` from an empty `build/` and `HOME` rebuilt both levels of both revisions in 3 h 3 min and passed every
-step, and `signoff run --release` then gave SIGNOFF PASS on all four configurations (run release-1.1).
-Nothing is pending. The release is described in Hornbill-TSU release notes, and the hand-off in Hornbill-TSU
-integration notes. Figures come from the runs named, whose records in `runs/` give their commits. The layouts
-of run release-1.1 equal those of the working build of run repair-buffers-1 byte for byte.
+**Status: release 1.1 (commit d2b6465) is signed off. Release 1.2 is in progress and not signed off.**
+Release 1.1 takes most hold cells and repair buffers out of both levels of release 1.0 (commit 7587542)
+without easing any target. One clean `make signoff RECORD=1` from an empty `build/` and `HOME` rebuilt both
+levels of both revisions in 3 h 3 min and passed every step, and `signoff run --release` then gave SIGNOFF
+PASS on all four configurations (run release-1.1). The release is described in Hornbill-TSU release notes,
+and the hand-off in Hornbill-TSU integration notes. The table below gives release 1.1's figures, from the
+runs named, whose records in `runs/` give their commits.
+
+Release 1.2 adds spare cells to both levels and a third configuration, the LAT_CLAMP revision: the
+862.5 MHz top with a latency clamp register added in metal only (Hornbill-TSU specification, sections Spare
+cells and LAT_CLAMP revision). In a working build the partition with spares gave SIGNOFF PASS at both
+revisions (run spares-1), and the top was rebuilt after its spare flip-flops broke the clock slew limit.
+The LAT_CLAMP revision's RTL and bench patches pass the bench, coverage and mutants on RTL. Its metal-only
+ECO routed clean on a trial but missed setup by 5.9 ns, because port 3's clamp flag maps to about 200 spare
+gates spread over the strip (run metal-eco-1), so it is not signed off. `make signoff` now runs the
+LAT_CLAMP revision's steps too, and fails on them until that is fixed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -100,7 +109,7 @@ partition's synthesized netlist stayed byte for byte the same.
 The project builds from its own checkout with the tools installed on the machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`, default
 `/opt/orfs/flow`), OpenROAD, OpenSTA (`sta`, for flat timing), Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout's Python module
-(`PYTHON_EXE`) and Python 3. Only SIGNOFF PASS from `signoff` counts as signed off.
+(`PYTHON_EXE`), Python 3, and z3 for the metal-only ECO's proofs. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## How to build and test
 
@@ -125,9 +134,11 @@ Other targets:
 | `make verify` | The bench, coverage and mutants on both levels, as CI runs them |
 | `make mutants` | The bench and its mutants on both levels |
 | `make tsu_port-final`, `make hornbill_tsu-final` | One level to GDS, the top on the partition's views (`make hornbill_tsu-views` first) |
-| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources, then the cell classes and the hand-off views, then the same for the 862.5 MHz revision (`make signoff-eco`). `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources, then the cell classes and the hand-off views, then the same for the 862.5 MHz revision (`make signoff-eco`) and the LAT_CLAMP revision (`make signoff-metal`). `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars |
 | `make eco`, `make signoff-eco` | The 862.5 MHz revision: Vt swap rounds on each level's base database, then its GDS and views in `build/LEVEL_eco/`; with `signoff-eco`, `signoff run` on `signoff/*_eco.toml` (bench from `make eco-bench`), the round table and 3% check (`scripts/eco_rounds.py`), flat timing at 862.5 MHz, scan shift and targets |
 | `make handoff-eco` | The revision's views in `build/handoff/eco/`, as `make handoff` writes the base's |
+| `make metal-rtl`, `make metal-bench` | The LAT_CLAMP revision's RTL and bench: copies with the patches in `eco/lat_clamp/` applied, in `build/metal_rtl/` and `build/metal_bench/` |
+| `make metal`, `make signoff-metal` | The LAT_CLAMP revision: the patched RTL's synthesis, the patch found against the 862.5 MHz top (`flow/scripts/metal_patch.py`), the metal-only ECO on its spares and the hold repair, in `build/hornbill_tsu_metal/`; with `signoff-metal`, `signoff run` on `signoff/hornbill_tsu_metal.toml` and the own checks |
 | `make flat-timing` | Both levels' final netlists and parasitics in one `sta` session a mode and corner, with the transmit boundary and `clk_cap` arrivals per level |
 | `make handoff` | The block's views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode) in `build/handoff/base/` |
 | `make formal-mutant` | The bounded proof that the surviving top-level mutant is equivalent |
