@@ -297,9 +297,10 @@ set of rows comes from one review, of one subject, on the material listed.
        with difference bits 42, 54, 62 and 63 present only inside merged gates. The LAT_CLAMP flags then cost
        about 6 gates on ports 0 to 2 and about 22 on port 3, which needs four XOR2.
      - medium
-     - Top groups carry two XOR2. The ECO's patch is taken from a proof against the routed netlist, and a port
-       whose flags cost more draws spares from the next region.
-     - ECO patch on the 862.5 MHz top of release 1.1 and on the spared top
+     - Top groups carry two XOR2. The ECO's patch is taken from a proof against the routed netlist. Open: for
+       port 3 the patch search still builds about 200 gates, not the 22 of the hand count, and draws spares
+       from every region of the strip.
+     - run metal-eco-1, not met
    * - R-38
      - The new read bits land on ``u_cfg_cdc.response_rdata``, which has 79 ps (bit 0) and 98 ps (bit 2) of setup
        slack at 862.5 MHz. One AOI21 and one inverter on bit 0 left 20.5 ps.

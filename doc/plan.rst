@@ -779,8 +779,12 @@ ECO. The stage works on the signed-off 862.5 MHz top database.
   mean place of the base pins that the cell joins. An inverter may take a NAND2 or NOR2 with both inputs on
   one net. New registers take spare flip-flops, which are already on the capture tree. Used spares come
   off their tie nets, the moved endpoints leave their old nets, and only the nets whose pins changed lose
-  their wires and are routed again. The stage reports the placed timing through the patch before it
-  routes, checks routing, antennas and open nets, and stops if any cell moved, changed master or appeared.
+  their wires and are routed again. The stage times the placed patch before it routes, with every net
+  estimated from placement, and stops there on a setup miss. After the route it checks routing, antennas
+  and open nets, and stops if any cell moved, changed master or appeared. Fill comes out for the route and
+  goes back in the final stage.
+- ``flow/scripts/metal_hold.tcl`` times the routed ECO on its extracted wires and puts chains of spare HB1
+  cells in front of every patch endpoint under 5 ps of hold at FF, and of any other endpoint under 0 ps.
 - ``signoff/hornbill_tsu_metal.toml`` signs the revision off with the top's locked limits at 862.5 MHz, the
   patched RTL's synthesis for equivalence, and a frozen table that keeps base layers, placement, clock
   tree, ports, pins, pin order and outline of the 862.5 MHz top. ``scripts/metal_diff.py`` lists the nets and

@@ -261,3 +261,25 @@ the routed runs.
      - 0
      - 34,266 and 22,213, 802 and 1,069 hold cells
      - 12,802 and 76,035 (die)
+   * - `spares-1 <spares-1.rst>`_
+     - both, both revisions
+     - 2c669e8 to f15e9f8 (working build)
+     - final and sign-off of each configuration; partition SIGNOFF PASS at both revisions, top FAIL on clock slew at TT (7 pins, 62.2 ps against 60)
+     - +27.4, +35.1; +5.1, +55.2 (flow)
+     - 0
+     - +4.9, +5.3 (FF)
+     - 0
+     - 0
+     - 34,857 and 23,264, with 588 and 748 spare cells
+     - 12,802 and 76,035 (die)
+   * - `metal-eco-1 <metal-eco-1.rst>`_
+     - ``hornbill_tsu``, LAT_CLAMP revision
+     - 2c669e8 with fixes (trial build)
+     - metal-only ECO routed, 0 routing violations; not signed off
+     - -5,932.4
+     - not read
+     - -20.3 (FF, placed)
+     - 0
+     - 0
+     - 16 flip-flops and 382 gates taken from spares
+     - 76,035 (die)

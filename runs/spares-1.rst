@@ -36,6 +36,18 @@ Results
 
     SIGNOFF PASS tsu_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tsu_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FAIL  clocks       20 of 22 items passed (hornbill_tsu and hornbill_tsu_eco)
+            fail slew/func/TT: 62.229 ps (at most 60), u_stats1.write_old_a[39]$_DFF_P_/CLK; 7 of 3695 pins over
+
+With the spare flip-flops beside ungated registers the top's tree came out with 31.4 ps of skew at SS and
+40.3 ps at FF (first rebuild 32.6 and 48.0 ps, release 1.1 30.4 and 44.2 ps), but 7 pins still exceed the
+clock slew limit at TT, by up to 2.2 ps. They sit behind the statistics units' clock gates, whose input
+pins already had 60 to 64 ps in release 1.1, where sign-off passed. The top is therefore not signed off in
+this run. The base top's record check failed as well, as it must until the next record: its cell area of
+3,402.5 um2 is 110 um2 over release 1.1's, against the 2% (65.9 um2) that the check allows, and the spares
+alone are 67.4 um2. Every other check of both top configurations passed, and so did every own check of the
+base: flat timing, scan shift on both levels, the four-state reset on both netlists, the targets, the bump
+sources and the cell classes. The 862.5 MHz revision's own checks were not run.
 
 The partition's 862.5 MHz rounds swapped Vt on 215 and then 8 instances, 223 of 34,859 (0.64%, release 1.1:
 192), from -17.9 ps to +5.1 ps at SS. The spares take 588 cells and 51.8 um2 in each partition, 1.0% of its
@@ -88,3 +100,56 @@ off in the partition, whose stages were not run again for it.
 The 31 more clock buffers serve the 56 spare flip-flops. Hold cells fell by 38 and other repair rose by 10,
 as placement moved around the spares. Utilization is of the core with taps and macros, as the floorplan
 check counts it.
+
+.. list-table:: ``hornbill_tsu``, release 1.1 against this run
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - spares-1
+   * - Logic, flip-flops (scan), tie cells
+     - 13,321, 3,627 (3,611), 512
+     - 13,321, 3,627 (3,611), 512
+   * - Clock tree, hold cells, other repair
+     - 1,055, 1,069, 2,600
+     - 1,162, 1,293, 2,572
+   * - Spare cells
+     - none
+     - 748 (68 flip-flops)
+   * - Standard cells, taps and fill aside
+     - 22,213
+     - 23,264
+   * - Cell area (um2)
+     - 3,292.6
+     - 3,402.5
+   * - Setup at 830.08 MHz, SS
+     - +52.2 ps
+     - +35.1 ps
+   * - Setup at 862.5 MHz, SS (flow)
+     - +48.1 ps
+     - +55.2 ps, after 14 Vt swaps (0.06%)
+   * - Hold at FF
+     - +2.6 ps
+     - +5.3 ps
+   * - Power, workload at TT
+     - 137.27 mW
+     - 138.07 mW
+   * - SLVT share
+     - 10.7%, revision 10.8%
+     - 10.1%, revision 10.2%
+   * - Static IR drop
+     - 1.81%
+     - 1.81%
+
+The tree takes 107 more buffers for the 68 spare flip-flops, and hold repair 224 more cells, still well
+under the 2,000 that release 1.1 set. Setup at 830.08 MHz fell by 17 ps on the new placement, and hold
+rose by 2.7 ps. The spare stage's own report gives the spares' share against the area at global
+placement (2.45% at the top), where the final share is 2.0%.
+
+Open
+----
+
+- The top's clock slew at TT: 7 pins behind the statistics units' clock gates, 62.2 ps against 60. The
+  next rebuild keeps spare flip-flops off the leaves that feed clock gates, or repairs those leaves' slew.
+- Both top configurations, the 862.5 MHz revision's own checks and the clean run are still to come.
+

@@ -24,7 +24,8 @@ runs named, whose records in `runs/` give their commits.
 Release 1.2 adds spare cells to both levels and a third configuration, the LAT_CLAMP revision: the
 862.5 MHz top with a latency clamp register added in metal only (Hornbill-TSU specification, sections Spare
 cells and LAT_CLAMP revision). In a working build the partition with spares gave SIGNOFF PASS at both
-revisions (run spares-1), and the top was rebuilt after its spare flip-flops broke the clock slew limit.
+revisions (run spares-1). The top passed every other check, but its clock slew at TT still exceeds the
+60 ps limit on 7 pins behind the statistics units' clock gates, by up to 2.2 ps.
 The LAT_CLAMP revision's RTL and bench patches pass the bench, coverage and mutants on RTL. Its metal-only
 ECO routed clean on a trial but missed setup by 5.9 ns, because port 3's clamp flag maps to about 200 spare
 gates spread over the strip (run metal-eco-1), so it is not signed off. `make signoff` now runs the
