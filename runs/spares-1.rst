@@ -43,11 +43,13 @@ With the spare flip-flops beside ungated registers the top's tree came out with 
 40.3 ps at FF (first rebuild 32.6 and 48.0 ps, release 1.1 30.4 and 44.2 ps), but 7 pins still exceed the
 clock slew limit at TT, by up to 2.2 ps. They sit behind the statistics units' clock gates, whose input
 pins already had 60 to 64 ps in release 1.1, where sign-off passed. The top is therefore not signed off in
-this run. The base top's record check failed as well, as it must until the next record: its cell area of
-3,402.5 um2 is 110 um2 over release 1.1's, against the 2% (65.9 um2) that the check allows, and the spares
-alone are 67.4 um2. Every other check of both top configurations passed, and so did every own check of the
-base: flat timing, scan shift on both levels, the four-state reset on both netlists, the targets, the bump
-sources and the cell classes. The 862.5 MHz revision's own checks were not run.
+this run. Both top configurations' record checks failed as well, as they must until the next record: the
+cell area of 3,402.5 um2 is 110 um2 over release 1.1's, against the 2% (65.9 um2) that the check allows, and
+the spares alone are 67.4 um2. Every other check of both top configurations passed (28 and 29). Every own
+check passed too: at the base flat timing, scan shift on both levels, the four-state reset on both
+netlists, the targets, the bump sources and the cell classes; at 862.5 MHz the round table within 3%, flat
+timing, scan shift on both levels, the targets and the bump sources. The hand-off views were not written.
+At 862.5 MHz the top has +57.1 ps of setup and 141.27 mW on the workload (release 1.1: +48.1 ps, 140.44 mW).
 
 The partition's 862.5 MHz rounds swapped Vt on 215 and then 8 instances, 223 of 34,859 (0.64%, release 1.1:
 192), from -17.9 ps to +5.1 ps at SS. The spares take 588 cells and 51.8 um2 in each partition, 1.0% of its
@@ -151,5 +153,5 @@ Open
 
 - The top's clock slew at TT: 7 pins behind the statistics units' clock gates, 62.2 ps against 60. The
   next rebuild keeps spare flip-flops off the leaves that feed clock gates, or repairs those leaves' slew.
-- Both top configurations, the 862.5 MHz revision's own checks and the clean run are still to come.
+- Both top configurations' sign-off and the clean run are still to come.
 
