@@ -216,6 +216,57 @@
   initial bus_capture_reset();
 
   // ENGINE
+  // The data phase and the address phase that end at a rising edge are booked at the next falling
+  // edge, or at once when rst_ahb_n falls between the two.
+  function automatic void bus_book_edge(bit checks_now);
+    // data phase
+    if (bus_data_id >= 0) begin
+      bus_data_cycles++;
+      if (!edge_readyout) begin
+        if (edge_resp) begin
+          if (bus_error_seen) fail("first ERROR cycle repeated");
+          bus_error_seen = 1'b1;
+        end
+        if (edge_rdata != 0) fail($sformatf("HRDATA %h before the last cycle of a data phase", edge_rdata));
+      end else begin
+        if (edge_resp && !bus_error_seen) fail("ERROR response without its first cycle");
+        if (!edge_resp && bus_error_seen) fail("ERROR response ended without HRESP in its second cycle");
+        if (!edge_resp && transfers[bus_data_id].write && edge_rdata != 0)
+          fail($sformatf("HRDATA %h at the end of a write", edge_rdata));
+        transfer_completes(bus_data_id);
+        bus_data_id = -1;
+        bus_error_seen = 1'b0;
+      end
+    end else if (checks_now) begin
+      if (!edge_readyout) fail("HREADYOUT low with no transfer in progress");
+      if (edge_resp) fail("HRESP high with no transfer in progress");
+      if (edge_rdata != 0) fail($sformatf("HRDATA %h with no transfer in progress", edge_rdata));
+    end
+
+    // address phase taken at this edge
+    if (bus_address_id >= 0 && transfers[bus_address_id].ghost == 0 && edge_hready) begin
+      bus_data_id = bus_address_id;
+      bus_address_id = -1;
+      bus_data_cycles = 0;
+      bus_error_seen = 1'b0;
+      transfer_starts(bus_data_id);
+    end
+  endfunction
+
+  function automatic void bus_pin_falls(longint edge_index);
+    rst_ahb_n = 1'b0;
+    bus_fall_edge = edge_index;
+    if (bus_data_id >= 0) begin
+      transfers[bus_data_id].abandoned = 1'b1;
+      transfers[bus_data_id].done = 1'b1;
+      if (transfers[bus_data_id].write) write_abandoned(transfers[bus_data_id]);
+      if (bus_data_id == bus_collect_id) collect_active = 1'b0;
+    end
+    if (bus_address_id >= 0) bus_waiting.push_front(bus_address_id);
+    bus_data_id = -1;
+    bus_address_id = -1;
+  endfunction
+
   always @(negedge clk_ahb) begin : bus_engine
     longint edge_index;
     bit checks_now;
@@ -223,18 +274,8 @@
     edge_index = bus_cycle;
 
     if (bus_assert_request) begin
-      rst_ahb_n = 1'b0;
-      bus_fall_edge = edge_index;
+      bus_pin_falls(edge_index);
       bus_assert_request = 1'b0;
-      if (bus_data_id >= 0) begin
-        transfers[bus_data_id].abandoned = 1'b1;
-        transfers[bus_data_id].done = 1'b1;
-        if (transfers[bus_data_id].write) write_abandoned(transfers[bus_data_id]);
-        if (bus_data_id == bus_collect_id) collect_active = 1'b0;
-      end
-      if (bus_address_id >= 0) bus_waiting.push_front(bus_address_id);
-      bus_data_id = -1;
-      bus_address_id = -1;
     end else if (bus_release_request) begin
       rst_ahb_n = 1'b1;
       bus_release_edge = edge_index;
@@ -252,39 +293,7 @@
       if (bus_checks && edge_index > bus_release_edge && edge_index <= bus_release_edge + 3 && edge_readyout)
         fail("HREADYOUT high in the cycle after rst_ahb_n ends");
       checks_now = bus_checks && edge_index > bus_release_edge + 3;
-
-      // data phase
-      if (bus_data_id >= 0) begin
-        bus_data_cycles++;
-        if (!edge_readyout) begin
-          if (edge_resp) begin
-            if (bus_error_seen) fail("first ERROR cycle repeated");
-            bus_error_seen = 1'b1;
-          end
-          if (edge_rdata != 0) fail($sformatf("HRDATA %h before the last cycle of a data phase", edge_rdata));
-        end else begin
-          if (edge_resp && !bus_error_seen) fail("ERROR response without its first cycle");
-          if (!edge_resp && bus_error_seen) fail("ERROR response ended without HRESP in its second cycle");
-          if (!edge_resp && transfers[bus_data_id].write && edge_rdata != 0)
-            fail($sformatf("HRDATA %h at the end of a write", edge_rdata));
-          transfer_completes(bus_data_id);
-          bus_data_id = -1;
-          bus_error_seen = 1'b0;
-        end
-      end else if (checks_now) begin
-        if (!edge_readyout) fail("HREADYOUT low with no transfer in progress");
-        if (edge_resp) fail("HRESP high with no transfer in progress");
-        if (edge_rdata != 0) fail($sformatf("HRDATA %h with no transfer in progress", edge_rdata));
-      end
-
-      // address phase taken at this edge
-      if (bus_address_id >= 0 && transfers[bus_address_id].ghost == 0 && edge_hready) begin
-        bus_data_id = bus_address_id;
-        bus_address_id = -1;
-        bus_data_cycles = 0;
-        bus_error_seen = 1'b0;
-        transfer_starts(bus_data_id);
-      end
+      bus_book_edge(checks_now);
 
       // next address phase
       foreign_ready = 1'b1;
@@ -331,6 +340,50 @@
       else ahb_hwdata = random_word();
     end
   end
+
+  // MASTER IN RESET
+  // HTRANS is IDLE while the master is in reset, and HWDATA is free. The master of the other runs holds
+  // it. One that shares rst_ahb_n may instead drop it to 0 as the pin falls, or drive a new word
+  // 100 ps after each rising edge, as its own flip-flops would.
+  typedef enum int {HWDATA_HELD, HWDATA_ZERO, HWDATA_RANDOM} reset_data_t;
+  reset_data_t bus_reset_data = HWDATA_HELD;
+
+  always @(posedge clk_ahb) begin : bus_reset_master
+    if (!rst_ahb_n && bus_reset_data == HWDATA_RANDOM) begin
+      #(fs_to_ns(100_000));
+      if (!rst_ahb_n) ahb_hwdata = random_word();
+    end
+  end
+
+  // Drops rst_ahb_n at an instant of its own rather than on a falling edge of clk_ahb. Called on a rising
+  // edge, since $realtime keeps whole nanoseconds only and the instant is placed from bus_rise_fs.
+  task automatic bus_fall_at(longint instant_fs);
+    if (instant_fs <= bus_rise_fs || !rst_ahb_n || bus_assert_request || bus_release_request) begin
+      fail("bench: rst_ahb_n cannot fall at the instant wanted");
+      return;
+    end
+    while (instant_fs - bus_rise_fs >= AHB_PERIOD_FS) @(posedge clk_ahb);
+    #(fs_to_ns(instant_fs - bus_rise_fs));
+
+    // The master launched the data phase's word at the edge just passed
+    if (instant_fs - bus_rise_fs < AHB_PERIOD_FS / 2) begin
+      bus_book_edge(bus_checks && bus_cycle > bus_release_edge + 3);
+      if (bus_data_id >= 0 && transfers[bus_data_id].write) ahb_hwdata = transfers[bus_data_id].data;
+    end
+    bus_pin_falls(bus_cycle);
+    if (bus_reset_data == HWDATA_ZERO) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = '0;
+    end
+  endtask
+
+  // Releases rst_ahb_n on the first falling edge of clk_ahb at least the given cycles after it fell
+  task automatic bus_release_after(longint fall_fs, int cycles);
+    do @(posedge clk_ahb); while (bus_rise_fs + AHB_PERIOD_FS / 2 < fall_fs + cycles * AHB_PERIOD_FS);
+    bus_release_request = 1'b1;
+    do @(posedge clk_ahb); while (bus_release_request);
+  endtask
 
   // SOFTWARE ACCESS
   task automatic bus_submit(bit [31:0] address, bit write, bit [31:0] data, bit [2:0] size, output int id);
