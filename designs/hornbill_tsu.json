@@ -79,6 +79,7 @@
    "+test=stats",
    "+test=ahb",
    "+test=resets",
+   "+test=reset_write",
    "+test=epoch",
    "+test=eco",
    "+test=load_access"

@@ -986,6 +986,211 @@
     end
   endtask
 
+  // FABRIC RESET DURING A WRITE
+  // rst_ahb_n falls 100 ps or 2.4 ns after each clk_ahb edge of a write's data phase, counted from the
+  // address-phase edge A, and stays low for 16 cycles. The master drops HWDATA to 0 as the pin falls, or
+  // drives new words from its next edge on, so any word that the slave takes after the fall was never
+  // written. The write must land whole or not at all.
+  localparam longint FALL_AFTER_EDGE_FS [2] = '{100_000, 2_400_000};
+  localparam bit [31:0] SCRATCH_BEFORE = 32'h6666_6666;
+  localparam bit [31:0] SCRATCH_WRITTEN = 32'h93DB_87FF;
+  localparam int SNAP_PORT = 3;
+  localparam int SNAP_STREAM = 'h69;
+  localparam bit [31:0] SNAP_WRITTEN = 32'h0001_0369;   // port 3, stream 0x69, clear
+  localparam int BYSTANDER_STREAM = 'h2A;               // of port 0, never cleared
+
+  function automatic string fall_setting(bit behind, reset_data_t data_kind, longint after_fs);
+    string order;
+    string data;
+    order = behind ? "behind a read" : "alone";
+    data = data_kind == HWDATA_ZERO ? "0 as the pin falls" : "random from the next edge";
+    return $sformatf("%s, HWDATA %s, %0.1f ns after the edge", order, data, fs_to_ns(after_fs));
+  endfunction
+
+  // The bus idles first, so the crossing's handshake is at rest when the write, or the read before it,
+  // starts. Returns on edge A.
+  task automatic fall_write_start(bit [31:0] address, bit [31:0] data, bit behind, output int id,
+                                  output longint edge_fs);
+    int read_id;
+    bus_wait(12);
+    bus_pipelined = behind;
+    if (behind) bus_submit(port_address(random_below(4), PORT_GAIN), 1'b0, 32'd0, 3'd2, read_id);
+    bus_submit(address, 1'b1, data, 3'd2, id);
+    do @(posedge clk_ahb); while (bus_address_id != id || !ahb_hready);
+    edge_fs = bus_rise_fs;
+    bus_pipelined = 1'b0;
+  endtask
+
+  task automatic write_data_phase(bit [31:0] address, bit [31:0] data, bit behind, output int cycles);
+    int id;
+    longint edge_fs;
+    fall_write_start(address, data, behind, id, edge_fs);
+    bus_finish(id);
+    cycles = transfers[id].cycles;
+  endtask
+
+  task automatic fall_during_write(bit [31:0] address, bit [31:0] data, bit behind, int edge_number,
+                                   longint after_fs, output bit abandoned);
+    int id;
+    longint edge_fs;
+    longint fall_fs;
+    fall_write_start(address, data, behind, id, edge_fs);
+    fall_fs = edge_fs + edge_number * AHB_PERIOD_FS + after_fs;
+    bus_fall_at(fall_fs);
+    bus_release_after(fall_fs, 16);
+    bus_ready();
+    while (!ahb_hreadyout) @(posedge clk_ahb);
+    abandoned = transfers[id].abandoned;
+  endtask
+
+  task automatic scratch_fall_sweep(bit behind, reset_data_t data_kind, int cycles);
+    string outcomes;
+    string expected;
+    bit abandoned;
+    bit error;
+    bit [31:0] data;
+    foreach (FALL_AFTER_EDGE_FS[which]) begin
+      outcomes = "";
+      for (int edge_number = 0; edge_number <= cycles; edge_number++) begin
+        write_register(TOP_SCRATCH, SCRATCH_BEFORE);
+        bus_reset_data = data_kind;
+        fall_during_write(TOP_SCRATCH, SCRATCH_WRITTEN, behind, edge_number, FALL_AFTER_EDGE_FS[which], abandoned);
+        bus_reset_data = HWDATA_HELD;
+        bus_access(TOP_SCRATCH, 1'b0, 32'd0, 3'd2, error, data);
+        if (!error && data == SCRATCH_WRITTEN) outcomes = {outcomes, "L"};
+        else if (!error && data == SCRATCH_BEFORE && abandoned) outcomes = {outcomes, "D"};
+        else begin
+          outcomes = {outcomes, "x"};
+          if (abandoned) expected = $sformatf("%h or %h", SCRATCH_BEFORE, SCRATCH_WRITTEN);
+          else expected = $sformatf("%h from a write that ended OKAY", SCRATCH_WRITTEN);
+          if (error) expected = {expected, ", and the read ended in ERROR"};
+          fail($sformatf("SCRATCH reads %h after rst_ahb_n fell at A+%0d, write of %h %s; expected %s", data,
+                         edge_number, SCRATCH_WRITTEN, fall_setting(behind, data_kind, FALL_AFTER_EDGE_FS[which]),
+                         expected));
+        end
+        scratch_value = data;
+        scratch_uncertain = 1'b0;
+      end
+      note($sformatf("SCRATCH %s, A to A+%0d: %s", fall_setting(behind, data_kind, FALL_AFTER_EDGE_FS[which]),
+                     cycles, outcomes));
+    end
+  endtask
+
+  function automatic bit same_values(bit [31:0] left [5], bit [31:0] right [5]);
+    foreach (left[index]) if (left[index] != right[index]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Two new events reach the stream before each write, so its snapshot differs from the one before
+  task automatic snapshot_fall_sweep(bit behind, reset_data_t data_kind, int cycles);
+    string outcomes;
+    string expected;
+    bit abandoned;
+    bit missed;
+    bit error;
+    bit read_error;
+    bit known;
+    bit [31:0] command;
+    bit [31:0] before_command;
+    bit [31:0] values [5];
+    bit [31:0] before_values [5];
+    bit [31:0] taken [5];
+    bit [31:0] minimum;
+    bit [31:0] maximum;
+    bit [39:0] sum;
+    bit [23:0] count;
+    int first;
+    int total;
+    snapshot_check(SNAP_PORT, SNAP_STREAM, 1'b0);
+    foreach (FALL_AFTER_EDGE_FS[which]) begin
+      outcomes = "";
+      for (int edge_number = 0; edge_number <= cycles; edge_number++) begin
+        push_event(SNAP_PORT, SNAP_STREAM, longint'(random_below(1 << 30)));
+        push_event(SNAP_PORT, SNAP_STREAM, longint'(random_below(1 << 30)));
+        wait_script_empty();
+        capture_wait(64);
+        first = stream_base[SNAP_PORT][SNAP_STREAM];
+        total = stream_events[SNAP_PORT][SNAP_STREAM].size();
+        known = stream_fold(SNAP_PORT, SNAP_STREAM, first, total - first, minimum, maximum, sum, count);
+        if (!known || !snapshot_known) fail("bench: the snapshot before a write or the one it takes is unknown");
+        taken = '{minimum, maximum, sum[31:0], {24'b0, sum[39:32]}, {8'b0, count}};
+        before_command = snap_command;
+        before_values = snapshot_value;
+
+        bus_reset_data = data_kind;
+        fall_during_write(TOP_SNAP_CMD, SNAP_WRITTEN, behind, edge_number, FALL_AFTER_EDGE_FS[which], abandoned);
+        bus_reset_data = HWDATA_HELD;
+        bus_access(TOP_SNAP_CMD, 1'b0, 32'd0, 3'd2, error, command);
+        foreach (values[index]) begin
+          bus_access(TOP_SNAP_MIN + 4 * index, 1'b0, 32'd0, 3'd2, read_error, values[index]);
+          error |= read_error;
+        end
+
+        missed = 1'b0;
+        if (!error && command == SNAP_WRITTEN && same_values(values, taken)) begin
+          outcomes = {outcomes, "L"};
+          stream_base[SNAP_PORT][SNAP_STREAM] = total;
+        end else if (!error && abandoned && command == before_command && same_values(values, before_values)) begin
+          outcomes = {outcomes, "D"};
+        end else begin
+          outcomes = {outcomes, "x"};
+          missed = 1'b1;
+          if (abandoned)
+            expected = $sformatf(", or %h with %h %h %h_%h %0d", before_command, before_values[0], before_values[1],
+                                 before_values[3][7:0], before_values[2], before_values[4]);
+          else expected = " from a write that ended OKAY";
+          if (error) expected = {expected, ", and a read ended in ERROR"};
+          fail($sformatf("SNAP_CMD reads %h, snapshot %h %h %h_%h %0d, after rst_ahb_n fell at A+%0d, write of %h %s; expected %h with %h %h %h_%h %0d%s",
+                         command, values[0], values[1], values[3][7:0], values[2], values[4], edge_number,
+                         SNAP_WRITTEN, fall_setting(behind, data_kind, FALL_AFTER_EDGE_FS[which]), SNAP_WRITTEN,
+                         taken[0], taken[1], taken[3][7:0], taken[2], taken[4], expected));
+
+          // the stream is cleared again, so one miss does not spill into the next write
+          write_register(TOP_SNAP_CMD, SNAP_WRITTEN);
+          stream_base[SNAP_PORT][SNAP_STREAM] = total;
+        end
+        if (!missed) begin
+          snap_command = command;
+          snapshot_value = values;
+          snapshot_known = 1'b1;
+        end
+        snapshot_check(SNAP_PORT, SNAP_STREAM, 1'b0);
+      end
+      note($sformatf("SNAP_CMD %s, A to A+%0d: %s", fall_setting(behind, data_kind, FALL_AFTER_EDGE_FS[which]),
+                     cycles, outcomes));
+    end
+  endtask
+
+  task automatic test_reset_write();
+    int scratch_cycles [2];
+    int snapshot_cycles [2];
+    power_on(20, '0, STEP_NOMINAL);
+    note("each write's outcome by the edge after which rst_ahb_n fell: L landed, D dropped, x neither");
+
+    // a stream that no write here clears
+    for (int index = 0; index < 3; index++) push_event(0, BYSTANDER_STREAM, longint'(random_below(1 << 30)));
+    wait_script_empty();
+    capture_wait(64);
+    snapshot_check(0, BYSTANDER_STREAM, 1'b0);
+
+    // data-phase lengths at rest
+    for (int behind = 0; behind < 2; behind++) begin
+      write_data_phase(TOP_SCRATCH, SCRATCH_WRITTEN, behind, scratch_cycles[behind]);
+      write_data_phase(TOP_SNAP_CMD, SNAP_WRITTEN, behind, snapshot_cycles[behind]);
+    end
+    note($sformatf("data phases at rest: SCRATCH %0d and %0d cycles, SNAP_CMD %0d and %0d, alone and behind a read",
+                   scratch_cycles[0], scratch_cycles[1], snapshot_cycles[0], snapshot_cycles[1]));
+    read_expect(TOP_SCRATCH);
+
+    for (int behind = 0; behind < 2; behind++)
+      for (int kind = HWDATA_ZERO; kind <= HWDATA_RANDOM; kind++) begin
+        scratch_fall_sweep(behind, reset_data_t'(kind), scratch_cycles[behind]);
+        snapshot_fall_sweep(behind, reset_data_t'(kind), snapshot_cycles[behind]);
+        readback_all_settings();
+        snapshot_check(0, BYSTANDER_STREAM, 1'b0);
+      end
+  endtask
+
   // SAMPLE PLACEMENT
   // Picks the clk_ref edge whose sample takes effect nearest to a cycle, counted
   // from the first normal cycle, and returns the cycles p and c it will have.
@@ -1531,7 +1736,7 @@
     case (name)
       "servo": return 700;
       "epoch": return 1400;
-      "resets", "stats", "load_access": return 120;
+      "resets", "stats", "load_access", "reset_write": return 120;
       default: return 60;
     endcase
   endfunction
@@ -1570,6 +1775,7 @@
       "stats": test_stats();
       "ahb": test_ahb();
       "resets": test_resets();
+      "reset_write": test_reset_write();
       "epoch": test_epoch();
       "eco": test_eco();
       "load_access": test_load_access();
