@@ -98,7 +98,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(2, 1'b1);
      reference_schedule(20, 1, 2);
      wait_delivered(4);
-@@ -1046,7 +1048,7 @@
+@@ -1251,7 +1253,7 @@
    endtask
  
    function automatic bit [47:0] nominal_reference_step();
@@ -107,7 +107,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
    endfunction
  
    // STEP CHANGES INSIDE AN EPOCH
-@@ -1098,7 +1100,13 @@
+@@ -1303,7 +1305,13 @@
      for (int port = 0; port < 3; port++) read_history(port, 1);
  
      // beyond the jump limit, a locked servo pulls and an unlocked one jumps
@@ -122,7 +122,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      wait_delivered(delivered_samples + 3);
      capture_wait(20);
      require(st_lock == 4'hF, $sformatf("bench: st_lock %b before the large error", st_lock));
-@@ -1397,6 +1405,11 @@
+@@ -1602,6 +1610,11 @@
        receive_streams[port] = '{1, 2, 3, 64, 65};
      end
      reference_schedule(12, 100_000, 2);
