@@ -30,6 +30,8 @@ module tsu_cfg_cdc (
 
   logic        request;
   logic        request_raise;
+  logic [1:0]  settle_count;  // edges until the synchronized reset shows the data edge's pin
+  logic        data_first;
   logic        ack_sync;
   logic        wdata_clock;
   logic [13:2] held_address;
@@ -49,8 +51,24 @@ module tsu_cfg_cdc (
     .q   (ack_sync)
   );
 
+  // Write data is taken in the first data-phase cycle, the only one in which a master that is being reset
+  // still drives it. Its request then waits until the synchronized fabric reset shows the pin as it stood
+  // at that edge, two more edges with metastability, so that data taken after the pin fell is dropped.
+  always_ff @(posedge clk_ahb) begin
+    if (!rst_ahb_n) begin
+      settle_count <= 2'd0;
+    end else if (request_start) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign data_first = settle_count == 2'd3;
+
   // A new request waits for the acknowledge of the previous one, even an abandoned one, to fall
-  assign request_raise = request_pending & ~request & ~ack_sync & rst_cap_ahb_n;
+  assign request_raise = request_pending & ~request & ~ack_sync & rst_cap_ahb_n &
+                         (~held_write | settle_count == 2'd0);
   assign response_done = request_pending & (~rst_cap_ahb_n | (request & ack_sync));
   assign response_error = ~rst_cap_ahb_n | held_error;
 
@@ -72,7 +90,7 @@ module tsu_cfg_cdc (
 
   tsu_clkgate u_gate_wdata (
     .clk     (clk_ahb),
-    .en      (request_raise),
+    .en      (data_first & held_write),
     .test_en (scan_en),
     .gclk    (wdata_clock)
   );
