@@ -244,7 +244,8 @@ Residual. R(k+1) = R(k) - P(k), except in the cycles named below where R is load
 this follows the error that remains as local time gains P per cycle on a reference that runs at NOM + I.
 
 Samples. A sample is the partition's ``ref_valid`` input at 1 in cycle p, with ``ref_time`` = S. If SERVO_EN
-is 0 in cycle p, or is cleared before cycle c below, the sample is ignored. Otherwise:
+is 0 in cycle p, the sample is ignored. If it is cleared before cycle c below, the sample still shows in
+ERR_LO, ERR_HI, SAMPLES and ERR_SAT and has no other effect. Otherwise:
 
 - The local time is L = T_p, the time at the start of cycle p. The reference sample was taken 3 to 4 capture
   periods earlier (see Reference crossing), so COMP should be set to the mean, 3.5 capture periods, to centre
