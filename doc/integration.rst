@@ -111,6 +111,7 @@ Software sequence
    periods (276,330 at 830.08 MHz, 265,943 at 862.5 MHz, in 2^-16 ns), plus the board's own reference
    delay.
 4. Set the gains and limits if the reset values do not suit, then set CTRL.SERVO_EN on each port.
+   GAIN = 0x0000_0E0C (KP 12, KI 14) gives the tracking bound of Hornbill-TSU specification, section Servo.
 5. The first sample jumps local time to the reference. Poll STATUS.LOCKED or the ``st_lock`` pins.
 6. Take statistics with SNAP_CMD, using clear for interval statistics. A stream's count saturates after
    2^24 - 1 events (about 20 ms at one event per cycle), so snapshot with clear faster than that.

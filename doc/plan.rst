@@ -312,10 +312,11 @@ the fastest capture clock, less one cycle of synchronizer uncertainty), so no tw
 cycles between p and c.
 
 Tracking. R is loaded from a single sample, so the corrected time carries the crossing's quantization of up to
-half a capture period. Once locked, with COMP at 3.5 periods, samples at least every 4,800 cycles and a rate
-within 200 ppm of NOM, the corrected time stays within half a capture period plus 0.65 ns of the reference
-(the 0.65 ns is the rate error that I leaves over one sample interval). The reference model's tracking check
-shows this bound at both capture frequencies.
+half a capture period. Once locked, with KP 12 and KI 14, COMP at 3.5 periods, samples at least every 4,800
+cycles and a rate within 200 ppm of NOM, the corrected time stays within half a capture period plus 0.65 ns of
+the reference (the 0.65 ns is the rate error that I leaves over one sample interval). The reference model's
+tracking check shows this bound at both capture frequencies. At the reset KI of 20, I takes millions of cycles
+to learn a 200 ppm rate, and until then the error can reach about 1.7 ns.
 
 Sticky status bits. A set in the same cycle as a write of 1 to clear wins, so no event is lost.
 
