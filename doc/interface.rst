@@ -34,10 +34,12 @@ Clocks and resets
      - in
      - Reference-domain reset, asynchronous, active low, at least 16 ``clk_ref`` cycles long
 
-The three clocks are asynchronous to each other. Each reset passes a two-stage synchronizer in its own domain,
-so its effect starts two to three cycles after the pin falls and ends exactly two rising edges after the pin
-is first sampled high. The resets may be asserted in any order and any combination. What each one does alone
-is given under `Resets`_.
+The three clocks are asynchronous to each other. Each reset passes a two-stage synchronizer in its own domain.
+Counting rising edges from the first one after the pin falls as edge 1, the fabric and reference domains are
+cleared by edge 3 or 4, and the capture domain by edge 4 or 5. Counting from the first edge that samples the
+pin high as edge 1, the fabric and reference domains leave reset at edge 2 and the capture domain at edge 3,
+and the cycle after that edge is the first normal one. ``ahb_hreadyout`` rises at edge 3. The resets may be
+asserted in any order and any combination. What each one does alone is given under `Resets`_.
 
 Receive events (per port k = 0 to 3)
 ------------------------------------
