@@ -401,7 +401,8 @@ Where requests meet
        in ERROR. A write in flight either took effect before the reset (and was then reset) or not at all
    * - Fabric-domain reset during an access
      - The access is abandoned with no response. A write in flight either lands completely or not at all, and
-       no other register changes
+       no other register changes. A read may still be performed, so an abandoned low-word read of a history
+       window may or may not replace the kept entry
    * - Two accesses
      - Never overlap. The second waits until the first is done
    * - Result queue full
