@@ -168,7 +168,7 @@ AHB-Lite slave
      - Bus ready (the previous transfer ends)
    * - ``ahb_hrdata[31:0]``
      - out
-     - Read data, valid in the last cycle of a read data phase, otherwise 0
+     - Read data, valid in the last cycle of a read that ends OKAY, otherwise 0
    * - ``ahb_hreadyout``
      - out
      - Slave ready
