@@ -189,8 +189,9 @@ in ERROR, with no effect, when:
 - the capture domain is in reset when the transfer starts, or enters reset before the access is done.
 
 Note that ``ahb_hreadyout`` is 0 while the fabric-domain reset is active, and for one cycle after it ends.
-This differs from the usual reset value of 1. A master that runs while ``rst_ahb_n`` is active sees wait
-states, so no transfer is accepted while the slave is in reset.
+This differs from the usual reset value of 1. A master that keeps running while ``rst_ahb_n`` is active must
+have no transfer to the block in progress when the pin falls, and must start none before ``ahb_hreadyout``
+has fallen.
 
 Register map
 ------------
