@@ -278,7 +278,8 @@ ERR_LO, ERR_HI, SAMPLES and ERR_SAT and has no other effect. Otherwise:
      - err - Q
    * - interval
      - none
-     - P is applied in cycles c to c + 2^KP - 1, and is 0 from c + 2^KP on unless another sample comes first
+     - P is applied in cycles c to c + 2^KP - 1, with the KP that computed this P, and is 0 from c + 2^KP on
+       unless another sample comes first
    * - lock
      - ACQUIRED = 1, LOCKED = 0, lock count 0, STEPPED set
      - if |err| <= LOCK_THRESH * 2^16 the lock count rises by 1 (to at most 255) and LOCKED is set when the
