@@ -455,8 +455,9 @@ A valid bit per stream, cleared by reset, makes a stream whose bit is 0 read as 
 needed after reset. A snapshot enters the pipe like a result with no latency: it waits for a cycle with no
 result to take, for at most 8 cycles, and then takes the next one. Stage M delivers the merged words to the
 snapshot registers, and with clear, stage W writes the cleared state. So same-stream order is exactly pipe
-order. At a sustained load of one result per cycle each snapshot costs one cycle, which the result queues
-absorb.
+order. Each snapshot takes one cycle of its port's result stream. At a sustained load of one result per cycle,
+the result queue absorbs seven such cycles, and from the eighth a result is dropped and counted in DROPS. At
+the 0.72 results per cycle of minimum-size frames, the queue drains between snapshots.
 
 Status. ``tsu_status`` registers each partition's ``st_lock`` and ``st_alarm`` to the block pins.
 
