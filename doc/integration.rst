@@ -126,9 +126,10 @@ inverted output.
 Inside each chain the flip-flops are ordered leaf by leaf of the clock tree, so the order in the hand-off
 files is the one to use for pattern mapping. It is not the order of placement.
 
-``scan_en`` is timed in mode func, from the block pin to every SE pin, with the setup and hold given against
-``clk_cap`` in the block's timing views. It must settle within that window before a capture edge. Shift runs
-at 100 MHz, and a ``scan_en`` change at the functional clock rate (launch off shift) is not signed off.
+The top's sign-off holds ``scan_en`` at 0 in mode func and at 1 in mode shift, so the top's ``scan_en`` tree
+is not timed by sign-off. The setup and hold that the block's timing views give for ``scan_en`` come from the
+routed netlist and its parasitics, and ``scan_en`` must settle within that window before a capture edge. Shift
+runs at 100 MHz, and a ``scan_en`` change at the functional clock rate (launch off shift) is not signed off.
 
 From release 1.2 both levels carry spare cells for metal-only changes (Hornbill-TSU specification, section
 Spare cells). Their flip-flops are plain ``DFFHQNx1`` cells off the chains, so a flip-flop that a change
