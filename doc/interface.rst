@@ -34,10 +34,12 @@ Clocks and resets
      - in
      - Reference-domain reset, asynchronous, active low, at least 16 ``clk_ref`` cycles long
 
-The three clocks are asynchronous to each other. Each reset passes a two-stage synchronizer in its own domain,
-so its effect starts two to three cycles after the pin falls and ends exactly two rising edges after the pin
-is first sampled high. The resets may be asserted in any order and any combination. What each one does alone
-is given under `Resets`_.
+The three clocks are asynchronous to each other. Each reset passes a two-stage synchronizer in its own domain.
+Counting rising edges from the first one after the pin falls as edge 1, the fabric and reference domains are
+cleared by edge 3 or 4, and the capture domain by edge 4 or 5. Counting from the first edge that samples the
+pin high as edge 1, the fabric and reference domains leave reset at edge 2 and the capture domain at edge 3,
+and the cycle after that edge is the first normal one. ``ahb_hreadyout`` rises at edge 3. The resets may be
+asserted in any order and any combination. What each one does alone is given under `Resets`_.
 
 Receive events (per port k = 0 to 3)
 ------------------------------------
@@ -166,7 +168,7 @@ AHB-Lite slave
      - Bus ready (the previous transfer ends)
    * - ``ahb_hrdata[31:0]``
      - out
-     - Read data, valid in the last cycle of a read data phase, otherwise 0
+     - Read data, valid in the last cycle of a read that ends OKAY, otherwise 0
    * - ``ahb_hreadyout``
      - out
      - Slave ready
@@ -187,8 +189,9 @@ in ERROR, with no effect, when:
 - the capture domain is in reset when the transfer starts, or enters reset before the access is done.
 
 Note that ``ahb_hreadyout`` is 0 while the fabric-domain reset is active, and for one cycle after it ends.
-This differs from the usual reset value of 1. A master that runs while ``rst_ahb_n`` is active sees wait
-states, so no transfer is accepted while the slave is in reset.
+This differs from the usual reset value of 1. A master that keeps running while ``rst_ahb_n`` is active must
+have no transfer to the block in progress when the pin falls, and must start none before ``ahb_hreadyout``
+has fallen.
 
 Register map
 ------------
@@ -399,7 +402,8 @@ Where requests meet
        in ERROR. A write in flight either took effect before the reset (and was then reset) or not at all
    * - Fabric-domain reset during an access
      - The access is abandoned with no response. A write in flight either lands completely or not at all, and
-       no other register changes
+       no other register changes. A read may still be performed, so an abandoned low-word read of a history
+       window may or may not replace the kept entry
    * - Two accesses
      - Never overlap. The second waits until the first is done
    * - Result queue full
