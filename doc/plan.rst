@@ -123,7 +123,8 @@ derived at 830.08 MHz. The longest need is under two thirds of the minimum at ev
   side is not reset by it. The four-phase handshake returns to idle from either side, because the fabric side
   waits for the acknowledge to fall before it raises a new request. An access already taken by the capture
   side runs to its end, at most about 15 ``clk_cap`` cycles plus the synchronizers (22 ns), and the 40 ns
-  outlast it, so that access has ended before the slave takes a new transfer.
+  outlast it, so that access has ended before the slave takes a new transfer and loads the holding
+  registers again.
 - ``rst_ref_n``: 16 ``clk_ref`` cycles (102.4 ns). The reference side is cleared by edge 4 after the pin falls
   (25.6 ns), and its toggle returns to 0 then. That change reaches the capture side's synchronizer within 3
   capture edges (29.2 ns) and must not be taken as a sample. The capture side sees the reference reset through a
@@ -414,9 +415,15 @@ AHB slave and register crossing. ``tsu_ahb`` takes one transfer at a time and ha
 a four-phase request and acknowledge. Address, write data, read data and the error flag sit in holding
 registers without reset, stable while the request or acknowledge that qualifies them is high, so a reset of
 one side in mid-transfer cannot change data the other side is sampling. Only the request, the acknowledge and
-the state machines are reset. The fabric side sees a synchronized copy of the capture reset and ends a
-transfer in ERROR when that copy is active at the start or becomes active while it waits. After an abandoned
-request it waits for the acknowledge to fall before it starts another.
+the state machines are reset. The address is taken in the address phase and the write data in the first
+data-phase cycle, the only cycles in which AHB-Lite holds them valid even for a master whose HRESETn has
+just fallen. A write's request then waits until the fabric reset's synchronizer shows the pin as it stood at
+the data edge, which is two more edges with metastability, so the request rises three ``clk_ahb`` edges after
+the address phase at the earliest. A write whose data was taken after the pin fell is therefore dropped by
+the reset and never lands with data that no master drove. Reads are passed on at once. The fabric side sees
+a synchronized copy of the capture reset and ends a transfer in ERROR when that copy is active at the start
+or becomes active while it waits. After an abandoned request it waits for the acknowledge to fall before it
+starts another.
 
 Register decode. ``tsu_regs`` decodes the capture-side request, holds the top registers, drives each
 partition's configuration bus, and runs snapshots.
