@@ -123,7 +123,8 @@ derived at 830.08 MHz. The longest need is under two thirds of the minimum at ev
   side is not reset by it. The four-phase handshake returns to idle from either side, because the fabric side
   waits for the acknowledge to fall before it raises a new request. An access already taken by the capture
   side runs to its end, at most about 15 ``clk_cap`` cycles plus the synchronizers (22 ns), and the 40 ns
-  outlast it, so that access has ended before the slave takes a new transfer.
+  outlast it, so that access has ended before the slave takes a new transfer and loads the holding
+  registers again.
 - ``rst_ref_n``: 16 ``clk_ref`` cycles (102.4 ns). The reference side is cleared by edge 4 after the pin falls
   (25.6 ns), and its toggle returns to 0 then. That change reaches the capture side's synchronizer within 3
   capture edges (29.2 ns) and must not be taken as a sample. The capture side sees the reference reset through a
@@ -244,7 +245,8 @@ Residual. R(k+1) = R(k) - P(k), except in the cycles named below where R is load
 this follows the error that remains as local time gains P per cycle on a reference that runs at NOM + I.
 
 Samples. A sample is the partition's ``ref_valid`` input at 1 in cycle p, with ``ref_time`` = S. If SERVO_EN
-is 0 in cycle p, or is cleared before cycle c below, the sample is ignored. Otherwise:
+is 0 in cycle p, the sample is ignored. If it is cleared before cycle c below, the sample still shows in
+ERR_LO, ERR_HI, SAMPLES and ERR_SAT and has no other effect. Otherwise:
 
 - The local time is L = T_p, the time at the start of cycle p. The reference sample was taken 3 to 4 capture
   periods earlier (see Reference crossing), so COMP should be set to the mean, 3.5 capture periods, to centre
@@ -277,7 +279,8 @@ is 0 in cycle p, or is cleared before cycle c below, the sample is ignored. Othe
      - err - Q
    * - interval
      - none
-     - P is applied in cycles c to c + 2^KP - 1, and is 0 from c + 2^KP on unless another sample comes first
+     - P is applied in cycles c to c + 2^KP - 1, with the KP that computed this P, and is 0 from c + 2^KP on
+       unless another sample comes first
    * - lock
      - ACQUIRED = 1, LOCKED = 0, lock count 0, STEPPED set
      - if |err| <= LOCK_THRESH * 2^16 the lock count rises by 1 (to at most 255) and LOCKED is set when the
@@ -311,10 +314,11 @@ the fastest capture clock, less one cycle of synchronizer uncertainty), so no tw
 cycles between p and c.
 
 Tracking. R is loaded from a single sample, so the corrected time carries the crossing's quantization of up to
-half a capture period. Once locked, with COMP at 3.5 periods, samples at least every 4,800 cycles and a rate
-within 200 ppm of NOM, the corrected time stays within half a capture period plus 0.65 ns of the reference
-(the 0.65 ns is the rate error that I leaves over one sample interval). The reference model's tracking check
-shows this bound at both capture frequencies.
+half a capture period. Once locked, with KP 12 and KI 14, COMP at 3.5 periods, samples at least every 4,800
+cycles and a rate within 200 ppm of NOM, the corrected time stays within half a capture period plus 0.65 ns of
+the reference (the 0.65 ns is the rate error that I leaves over one sample interval). The reference model's
+tracking check shows this bound at both capture frequencies. At the reset KI of 20, I takes millions of cycles
+to learn a 200 ppm rate, and until then the error can reach about 1.7 ns.
 
 Sticky status bits. A set in the same cycle as a write of 1 to clear wins, so no event is lost.
 
@@ -411,9 +415,15 @@ AHB slave and register crossing. ``tsu_ahb`` takes one transfer at a time and ha
 a four-phase request and acknowledge. Address, write data, read data and the error flag sit in holding
 registers without reset, stable while the request or acknowledge that qualifies them is high, so a reset of
 one side in mid-transfer cannot change data the other side is sampling. Only the request, the acknowledge and
-the state machines are reset. The fabric side sees a synchronized copy of the capture reset and ends a
-transfer in ERROR when that copy is active at the start or becomes active while it waits. After an abandoned
-request it waits for the acknowledge to fall before it starts another.
+the state machines are reset. The address is taken in the address phase and the write data in the first
+data-phase cycle, the only cycles in which AHB-Lite holds them valid even for a master whose HRESETn has
+just fallen. A write's request then waits until the fabric reset's synchronizer shows the pin as it stood at
+the data edge, which is two more edges with metastability, so the request rises three ``clk_ahb`` edges after
+the address phase at the earliest. A write whose data was taken after the pin fell is therefore dropped by
+the reset and never lands with data that no master drove. Reads are passed on at once. The fabric side sees
+a synchronized copy of the capture reset and ends a transfer in ERROR when that copy is active at the start
+or becomes active while it waits. After an abandoned request it waits for the acknowledge to fall before it
+starts another.
 
 Register decode. ``tsu_regs`` decodes the capture-side request, holds the top registers, drives each
 partition's configuration bus, and runs snapshots.
@@ -452,8 +462,9 @@ A valid bit per stream, cleared by reset, makes a stream whose bit is 0 read as 
 needed after reset. A snapshot enters the pipe like a result with no latency: it waits for a cycle with no
 result to take, for at most 8 cycles, and then takes the next one. Stage M delivers the merged words to the
 snapshot registers, and with clear, stage W writes the cleared state. So same-stream order is exactly pipe
-order. At a sustained load of one result per cycle each snapshot costs one cycle, which the result queues
-absorb.
+order. Each snapshot takes one cycle of its port's result stream. At a sustained load of one result per cycle,
+the result queue absorbs seven such cycles, and from the eighth a result is dropped and counted in DROPS. At
+the 0.72 results per cycle of minimum-size frames, the queue drains between snapshots.
 
 Status. ``tsu_status`` registers each partition's ``st_lock`` and ``st_alarm`` to the block pins.
 
