@@ -59,7 +59,8 @@
    "+test=resets",
    "+test=epoch",
    "+test=eco",
-   "+test=load_access"
+   "+test=load_access",
+   "+test=reset_write"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_port0"
