@@ -37,16 +37,22 @@ the 862.5 MHz revision into ``build/handoff/eco/``, each with a SHA256SUMS file 
        applies to each of its four instances
    * - Constraints
      - ``hornbill_tsu_func.sdc``, ``hornbill_tsu_shift.sdc``
-     - The block's own constraints by mode, func at the revision's period
+     - The signed-off modes func (at the revision's period) and shift, written from the final database as
+       sign-off reads them. Mode func holds ``scan_en`` and ``scan_mode`` at 0 and mode shift holds both at
+       1. Each port delay is resolved against the clock pin of the register nearest its clock's mean
+       arrival, at SS and FF together. Neither file sources another, and ``make handoff`` reads each one
+       alone with the netlists in OpenSTA and fails on any warning or unconstrained endpoint
    * - Scan chains
      - ``hornbill_tsu_scan_chains.rpt``, ``tsu_port_scan_chains.rpt``
      - Each chain's flip-flops from scan in to scan out, as the clock tree stage stitched them. The
        partition's chains 0 to 3 are chains 4k to 4k+3 of instance ``u_port<k>``
 
 Both revisions are signed off, and both sets of views come from the databases that passed. Timing on paths
-into and out of the memories rests on their typical-only views, derated 10%, and the block's power includes
-an assumed 2.0 mW per history memory and 2.5 mW per statistics memory, so those figures are estimates. The
-hand-off views inherit that, as every Liberty file of the block times its memories the same way.
+into and out of the memories rests on their typical-only views, derated 10% in sign-off, and the block's
+power includes an assumed 2.0 mW per history memory and 2.5 mW per statistics memory, so those figures are
+estimates. The Liberty views carry no derate, because write_timing_model takes its arcs without the
+constraints' derates (a partition view written with the derates left out of its SDC came out byte for byte
+the same, run reset-write-1). The chip's own on-chip variation margins apply to them as to any other cell.
 
 Timing at the pins
 ------------------
