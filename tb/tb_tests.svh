@@ -188,6 +188,8 @@
     longint second_edge;
     longint second_arrival;
     longint effect;
+    longint accepted;
+    longint dropped;
     bit alarm_seen;
     bit [31:0] step_low;
     bit [31:0] step_high;
@@ -255,6 +257,8 @@
       plan_sample(model_count[0] + 800, second_edge, second_arrival, effect);
       for (int port = 0; port < 4; port++)
         write_register(port_address(port, PORT_HOLD_TIMEOUT), 32'(second_arrival - first_arrival + lead));
+      accepted = reference_accepted;
+      dropped = samples_dropped();
       reference_extra.push_back(first_edge);
       reference_extra.push_back(second_edge);
       alarm_seen = 1'b0;
@@ -262,6 +266,7 @@
         @(posedge clk_cap);
         alarm_seen |= st_alarm[0];
       end
+      require_planned(accepted, dropped, 2, second_edge, second_arrival);
       require(alarm_seen, $sformatf("no holdover with a sample %0d cycles before its entry", lead));
     end
     all_ports_traffic(0, 0);
@@ -1000,14 +1005,42 @@
     effect = arrival + 5;
   endtask
 
+  // PLANNED SAMPLE CHECK
+  // The crossing ignores a pulse within 4 clk_ref cycles of the one it last accepted, and an extra
+  // pulse whose edge has passed is dropped, both without a trace. So from its push until it has taken
+  // effect a planned sample must be the only pulse accepted, on its own edge and in its own cycle p,
+  // and none may be lost to a reset.
+  function automatic longint samples_dropped();
+    return reference_lost + reference_absorbed;
+  endfunction
+
+  function automatic void require_planned(longint accepted, longint dropped, int pulses, longint pulse_edge,
+                                          longint arrival);
+    if (reference_accepted != accepted + pulses || reference_last_accept != pulse_edge
+        || reference_accept_cycle + 4 != arrival || samples_dropped() != dropped)
+      fail($sformatf("bench: the sample planned on clk_ref edge %0d to take effect in cycle %0d was not taken, %0d of %0d pulses accepted, the last on edge %0d for cycle %0d, %0d lost",
+                     pulse_edge, arrival + 5 - capture_zero, reference_accepted - accepted, pulses,
+                     reference_last_accept, reference_accept_cycle + 9 - capture_zero, samples_dropped() - dropped));
+  endfunction
+
+  // Sends a planned sample and waits up to the end of cycle last
+  task automatic send_planned(longint pulse_edge, longint arrival, longint last);
+    longint accepted;
+    longint dropped;
+    accepted = reference_accepted;
+    dropped = samples_dropped();
+    reference_extra.push_back(pulse_edge);
+    while (capture_cycle <= last) @(posedge clk_cap);
+    require_planned(accepted, dropped, 1, pulse_edge, arrival);
+  endtask
+
   task automatic sample_near(longint target);
     longint pulse_edge;
     longint arrival;
     longint effect;
     while (capture_cycle + 60 < capture_zero + target - 9) @(posedge clk_cap);
     plan_sample(target, pulse_edge, arrival, effect);
-    reference_extra.push_back(pulse_edge);
-    while (capture_cycle <= effect + 2) @(posedge clk_cap);
+    send_planned(pulse_edge, arrival, effect + 2);
   endtask
 
   // COMP that makes the sample's phase error on a port exactly the wanted one,
@@ -1074,8 +1107,7 @@
     while (capture_cycle + 120 < capture_zero + 2048 - 9) @(posedge clk_cap);
     plan_sample(2048, pulse_edge, arrival, effect);
     write_register(port_address(3, PORT_COMP), compensation_for(3, pulse_edge, arrival, 80'h1_0000_0000));
-    reference_extra.push_back(pulse_edge);
-    while (capture_cycle <= effect) @(posedge clk_cap);
+    send_planned(pulse_edge, arrival, effect);
     note($sformatf("the +1 ns sample takes effect at elapsed cycle %0d", effect - capture_zero));
     require(model_error[3] + 64'h8000 - 64'h1_0000_0000 <= 64'hFFFF, "bench: the +1 ns sample missed its phase error");
     track_bound = 66;
@@ -1130,13 +1162,12 @@
     do @(posedge clk_cap); while (capture_cycle + 200 < capture_zero + target - 9);
     plan_sample(target, pulse_edge, arrival, effect);
     foreach (compensation[port]) compensation[port] = compensation_for(port, pulse_edge, arrival, error);
-    sample_with(pulse_edge, effect, compensation);
+    sample_with(pulse_edge, arrival, effect + 2, compensation);
   endtask
 
-  task automatic sample_with(longint pulse_edge, longint effect, bit [31:0] compensation [4]);
+  task automatic sample_with(longint pulse_edge, longint arrival, longint last, bit [31:0] compensation [4]);
     foreach (compensation[port]) write_register(port_address(port, PORT_COMP), compensation[port]);
-    reference_extra.push_back(pulse_edge);
-    while (capture_cycle <= effect + 2) @(posedge clk_cap);
+    send_planned(pulse_edge, arrival, last);
   endtask
 
   // As corner_sample, with the error moved up to the nearest one whose entry in cycle c rounds on
@@ -1156,7 +1187,7 @@
         found &= rounding_compensation(port, pulse_edge, arrival, effect, error, compensation[port]);
     end
     require(found, "bench: no sample near the target rounds its entry on bit 8");
-    sample_with(pulse_edge, effect, compensation);
+    sample_with(pulse_edge, arrival, effect + 2, compensation);
   endtask
 
   // P must be 0 from p to c, so that R(c) is the error itself and the entry's line is
@@ -1312,7 +1343,7 @@
       plan_sample(1400 + 300 * index, pulse_edge, arrival, effect);
       foreach (compensation[port])
         compensation[port] = compensation_for(port, pulse_edge, arrival, 80'(model_r[port]));
-      sample_with(pulse_edge, effect + 40, compensation);
+      sample_with(pulse_edge, arrival, effect + 42, compensation);
       hold_edge = reference_accept_cycle + 3;
       for (int port = 0; port < 4; port++) begin
         latency = step_change_edge(port, hold_edge);
