@@ -1096,7 +1096,9 @@
     lock_on_nominal_reference();
 
     // at several elapsed cycles of epoch 0
-    steps = '{1250, 1500, 1800};
+    // The steps start at 1,600 and stand 150 apart, since the lock schedule ends near elapsed 1,530 at
+    // 862.5 MHz and each step's COMP write and history read take some 90 cycles.
+    steps = '{1600, 1750, 1900};
     foreach (steps[index]) begin
       write_register(port_address(index % 3, PORT_COMP), crossing_compensation() + 32'(200 * (index + 1) * 65536 / 1000));
       sample_near(steps[index]);
