@@ -64,7 +64,7 @@ diff -ruN a/tb/tb_sequences.svh b/tb/tb_sequences.svh
 diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
 --- a/tb/tb_tests.svh	2026-12-26 14:00:56.838465176 +0000
 +++ b/tb/tb_tests.svh	2026-12-26 14:00:56.844937010 +0000
-@@ -223,7 +223,7 @@
+@@ -225,7 +225,7 @@
        read_register(port_address(port, PORT_STEP_LO), step_low);
        read_register(port_address(port, PORT_STEP_HI), step_high);
        read_register(port_address(port, PORT_INTEG), integral);
@@ -73,7 +73,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
          fail($sformatf("port %0d step %h in holdover is not NOM + I (I = %h)", port, {step_high[7:0], step_low}, integral));
      end
  
-@@ -439,7 +439,7 @@
+@@ -444,7 +444,7 @@
    task automatic receive_high_step();
      servo_settings_t settings;
      settings = default_settings();
@@ -82,7 +82,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      settings.comp = crossing_compensation();
      for (int port = 0; port < 4; port++) begin
        configure_servo(port, settings);
-@@ -568,6 +568,7 @@
+@@ -573,6 +573,7 @@
      all_ports_traffic(100, 0);
      write_register(port_address(1, PORT_GAIN), 32'h0000_1406);
      write_register(port_address(1, PORT_COMP), crossing_compensation());
@@ -90,7 +90,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(1, 1'b1);
      reference_schedule(20, 3, 2);
      wait_delivered(3);
-@@ -589,6 +590,7 @@
+@@ -594,6 +595,7 @@
      // offset field holds far more than the 50-bit error, so ENTRY_SAT is never set.
      write_register(port_address(2, PORT_GAIN), 32'h0000_0209);
      write_register(port_address(2, PORT_COMP), crossing_compensation());
@@ -98,7 +98,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(2, 1'b1);
      reference_schedule(20, 1, 2);
      wait_delivered(4);
-@@ -1046,7 +1048,7 @@
+@@ -1079,7 +1081,7 @@
    endtask
  
    function automatic bit [47:0] nominal_reference_step();
@@ -107,22 +107,22 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
    endfunction
  
    // STEP CHANGES INSIDE AN EPOCH
-@@ -1098,7 +1100,13 @@
-     for (int port = 0; port < 3; port++) read_history(port, 1);
- 
-     // beyond the jump limit, a locked servo pulls and an unlocked one jumps
--    reference_schedule(16, 3, 2);
+@@ -1135,7 +1137,13 @@
+     // The samples fall a whole number of 16 clk_ref cycles, 85.0004 capture cycles each, after the +1 ns
+     // sample, so that port 3 sees only what remains of its +1 ns and locks. Where its clk_ref edge falls
+     // within the capture cycle moves a sample's phase error by up to a capture period.
+-    reference_schedule(16, 3, 2 + int'((16 - (reference_edge + 3 - pulse_edge) % 16) % 16));
 +    // At 862.5 MHz, 16 clk_ref cycles move each sample's phase error by up to a capture period. The samples
 +    // are placed 25 cycles apart instead (138.00003 capture cycles), in phase with the +1 ns sample, so that
 +    // port 3 sees only what remains of its +1 ns and locks.
 +    if (run_period_fs == ECO_PERIOD_FS)
 +      reference_schedule(25, 3, 2 + int'((25 - (reference_edge + 3 - pulse_edge) % 25) % 25));
 +    else
-+      reference_schedule(16, 3, 2);
++      reference_schedule(16, 3, 2 + int'((16 - (reference_edge + 3 - pulse_edge) % 16) % 16));
      wait_delivered(delivered_samples + 3);
      capture_wait(20);
      require(st_lock == 4'hF, $sformatf("bench: st_lock %b before the large error", st_lock));
-@@ -1397,6 +1405,11 @@
+@@ -1433,6 +1441,11 @@
        receive_streams[port] = '{1, 2, 3, 64, 65};
      end
      reference_schedule(12, 100_000, 2);

@@ -1132,7 +1132,10 @@
     for (int port = 0; port < 3; port++) read_history(port, 1);
 
     // beyond the jump limit, a locked servo pulls and an unlocked one jumps
-    reference_schedule(16, 3, 2);
+    // The samples fall a whole number of 16 clk_ref cycles, 85.0004 capture cycles each, after the +1 ns
+    // sample, so that port 3 sees only what remains of its +1 ns and locks. Where its clk_ref edge falls
+    // within the capture cycle moves a sample's phase error by up to a capture period.
+    reference_schedule(16, 3, 2 + int'((16 - (reference_edge + 3 - pulse_edge) % 16) % 16));
     wait_delivered(delivered_samples + 3);
     capture_wait(20);
     require(st_lock == 4'hF, $sformatf("bench: st_lock %b before the large error", st_lock));
