@@ -1339,7 +1339,9 @@
     end
 
     // acquisition, then +40 ps into R and I
-    corner_sample(600, 80'd300 << 32);
+    // The acquiring sample takes effect at 700, since at 862.5 MHz the settings are written up to
+    // elapsed 530 or so and its four COMP writes take some 110 cycles more.
+    corner_sample(700, 80'd300 << 32);
     corner_sample(1000, 80'd171_798_692);
 
     stamp_record = 1'b1;
