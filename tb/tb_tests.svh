@@ -1379,16 +1379,18 @@
     lock_on_nominal_reference();
 
     // samples on both sides of the boundaries of epochs 0, 1 and 2
+    // The samples after the boundaries take effect once the entry reads have ended, some 120 cycles after
+    // the samples before them. Nearer, within 4 clk_ref cycles of those, the crossing would ignore them.
     sample_near(4096 - 2);
     read_history(0, 0);
     read_history(1, 1);
-    sample_near(4096 + 1);
+    sample_near(4096 + 164);
     reference_schedule(16, 8, 2);
     wait_delivered(delivered_samples + 8);
     sample_near(8192 - 1);
     read_history(2, 1);
     read_history(3, 2);
-    sample_near(8192);
+    sample_near(8192 + 158);
     read_history(0, 2);
     for (int index = 0; index < 4; index++) begin
       write_register(port_address(index % 3, PORT_COMP), crossing_compensation() - 32'(150 * (index + 1) * 65536 / 1000));
