@@ -231,6 +231,39 @@ dict for {name root} $clock_roots {
 }
 puts "stray flops moved to a nearer leaf: $moved"
 
+# LEAF BUFFERS
+# Below the statistics units' clock gates the builder left leaf buffers up to 58 um from their flops, and
+# routed at TT those leaves reached 68 ps of slew at the flops against sign-off's 60. Every leaf buffer,
+# gated or not, farther than CTS_STRAY_DISTANCE from the centroid of its flops moves onto that centroid,
+# so the long wire is the single-load one above it. The skew trim below then rebalances the leaves.
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr count
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+    }
+    if {$count == 0} continue
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    lassign [$driver getAvgXY] found x y
+    if {abs($center_x - $x) + abs($center_y - $y) <= $limit} continue
+    set inst [$driver getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation [expr {round($inst_x + $center_x - $x)}] [expr {round($inst_y + $center_y - $y)}]
+    incr leaf_moves
+}
+puts "leaf buffers moved onto their flops: $leaf_moves"
+detailed_placement
+
 # SKEW TRIM
 # The builder leaves the flops at the ends of the strip up to 75 ps behind their clock's mean at SS. Each
 # leaf net whose flops arrive more than CTS_SKEW_WINDOW before the latest leaf of their clock gets a clock
