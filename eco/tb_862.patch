@@ -63,7 +63,7 @@ diff -ruN a/tb/tb_sequences.svh b/tb/tb_sequences.svh
    endtask
 diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
 --- a/tb/tb_tests.svh	2026-12-28 06:18:08.279850064 +0000
-+++ b/tb/tb_tests.svh	2026-12-28 06:18:08.286801038 +0000
++++ b/tb/tb_tests.svh	2026-12-28 06:18:37.031244019 +0000
 @@ -225,7 +225,7 @@
        read_register(port_address(port, PORT_STEP_LO), step_low);
        read_register(port_address(port, PORT_STEP_HI), step_high);
@@ -73,7 +73,21 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
          fail($sformatf("port %0d step %h in holdover is not NOM + I (I = %h)", port, {step_high[7:0], step_low}, integral));
      end
  
-@@ -444,7 +444,7 @@
+@@ -245,7 +245,12 @@
+     end
+ 
+     // reference returns
+-    reference_schedule(16, 8, 2);
++    // At 862.5 MHz, 16 clk_ref cycles move each sample's phase error by up to a capture period, which
++    // breaks the lock count. The samples come 25 cycles apart instead (138.00003 capture cycles).
++    if (run_period_fs == ECO_PERIOD_FS)
++      reference_schedule(25, 8, 2);
++    else
++      reference_schedule(16, 8, 2);
+     wait_delivered(22);
+     capture_wait(20);
+     require(st_alarm == 4'h0 && st_lock == 4'hF, $sformatf("after the reference returns st_lock %b st_alarm %b", st_lock, st_alarm));
+@@ -444,7 +449,7 @@
    task automatic receive_high_step();
      servo_settings_t settings;
      settings = default_settings();
@@ -82,7 +96,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      settings.comp = crossing_compensation();
      for (int port = 0; port < 4; port++) begin
        configure_servo(port, settings);
-@@ -573,6 +573,7 @@
+@@ -573,6 +578,7 @@
      all_ports_traffic(100, 0);
      write_register(port_address(1, PORT_GAIN), 32'h0000_1406);
      write_register(port_address(1, PORT_COMP), crossing_compensation());
@@ -90,7 +104,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(1, 1'b1);
      reference_schedule(20, 3, 2);
      wait_delivered(3);
-@@ -594,6 +595,7 @@
+@@ -594,6 +600,7 @@
      // offset field holds far more than the 50-bit error, so ENTRY_SAT is never set.
      write_register(port_address(2, PORT_GAIN), 32'h0000_0209);
      write_register(port_address(2, PORT_COMP), crossing_compensation());
@@ -98,7 +112,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      servo_enable(2, 1'b1);
      reference_schedule(20, 1, 2);
      wait_delivered(4);
-@@ -1284,7 +1286,7 @@
+@@ -1284,7 +1291,7 @@
    endtask
  
    function automatic bit [47:0] nominal_reference_step();
@@ -107,7 +121,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
    endfunction
  
    // STEP CHANGES INSIDE AN EPOCH
-@@ -1340,7 +1342,13 @@
+@@ -1340,7 +1347,13 @@
      // The samples fall a whole number of 16 clk_ref cycles, 85.0004 capture cycles each, after the +1 ns
      // sample, so that port 3 sees only what remains of its +1 ns and locks. Where its clk_ref edge falls
      // within the capture cycle moves a sample's phase error by up to a capture period.
@@ -122,7 +136,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      wait_delivered(delivered_samples + 3);
      capture_wait(20);
      require(st_lock == 4'hF, $sformatf("bench: st_lock %b before the large error", st_lock));
-@@ -1642,6 +1650,11 @@
+@@ -1642,6 +1655,11 @@
        receive_streams[port] = '{1, 2, 3, 64, 65};
      end
      reference_schedule(12, 100_000, 2);
