@@ -89,8 +89,8 @@ driver and 5 fF of load assumed at every pin. The block meets timing with these 
      - 40%
 
 The budgets count from the arrival of each clock at the block's port registers. At SS the ``clk_cap`` tree
-reaches the top's registers at 400.8 ps on average, and the partitions' registers between 389.3 and 416.7 ps;
-at FF the figures are 242.5 ps and 249.9 to 275.0 ps (flat timing of run signoff-clean-2). The block's
+reaches the top's registers at 423.7 ps on average, and each partition's registers at 411.5 to 436.4 ps on
+average; at FF the figures are 257.2 ps and 262.9 to 285.0 ps (flat timing of run reset-write-1). The block's
 Liberty views give every arc from the clock pin, with this insertion included, so a chip that balances its
 ``clk_cap`` tree to the block pin uses them as written.
 
@@ -137,7 +137,7 @@ is not timed by sign-off. The setup and hold that the block's timing views give 
 routed netlist and its parasitics, and ``scan_en`` must settle within that window before a capture edge. Shift
 runs at 100 MHz, and a ``scan_en`` change at the functional clock rate (launch off shift) is not signed off.
 
-From release 1.2 both levels carry spare cells for metal-only changes (Hornbill-TSU specification, section
+Both levels carry spare cells for metal-only changes (Hornbill-TSU specification, section
 Spare cells). Their flip-flops are plain ``DFFHQNx1`` cells off the chains, so a flip-flop that a change
 puts to use is neither loaded nor unloaded by scan. Pattern generation must take the netlist of the
 revision that is built, since the spares' connections differ between revisions.

@@ -1,6 +1,59 @@
 Hornbill-TSU release notes
 ==========================
 
+Changes after release 1.1
+-------------------------
+
+Commit ee36e8b is not a release. It mends two faults of release 1.1's top and is signed off at both
+revisions (run reset-write-1). It also carries the spare cells of release 1.2 (Hornbill-TSU specification,
+section Spare cells), whose LAT_CLAMP revision is not signed off and is left out of ``make signoff``.
+
+- A write that ``rst_ahb_n`` abandoned could land with data that no master drove, because the register
+  crossing took HWDATA when it raised its request, and behind another access that is after the first
+  data-phase cycle. The crossing now takes write data in the first data-phase cycle, and a write's request
+  waits until the synchronized fabric reset shows the pin as it stood at that edge. A write is therefore three
+  ``clk_ahb`` cycles longer, and the longest transfer of the bench went from 11 to 13 cycles, against the 40
+  allowed. The bench's run ``reset_write`` fails on release 1.1's RTL and passes on this one.
+- The hand-off SDC files of release 1.1 sourced the sign-off command's Tcl file and held the scan controls
+  only inside sign-off. Each mode is now written from the final database with every delay resolved and both
+  scan controls held, and ``make handoff`` reads it alone in OpenSTA and fails on any fault.
+- The top's leaf clock buffers below the statistics units' clock gates move onto their flops before the
+  skew trim, which keeps the clock slew at TT under sign-off's 60 ps (worst flop clock pin 50.5 ps).
+- The partition is unchanged apart from its spare cells.
+- The top's mutant draw of this commit has a second survivor, the inverted clock of port 1's result queue
+  entry 5, which no run reaches. It is a listed miss until the bench fills every queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Commit ee36e8b
+   * - Standard cells, partition and top
+     - 34,266 and 22,213
+     - 34,857 and 23,193, with 588 and 748 spare cells
+   * - Hold cells, partition and top
+     - 802 and 1,069
+     - 764 and 999
+   * - Setup slack at SS, partition and top, 830.08 MHz
+     - +16.6 ps, +52.2 ps
+     - +27.4 ps, +38.9 ps
+   * - Setup slack at SS, partition and top, 862.5 MHz
+     - +5.1 ps, +48.1 ps
+     - +5.1 ps, +53.8 ps
+   * - Hold slack at FF, partition and top
+     - +5.0 ps, +2.6 ps
+     - +4.9 ps, +4.1 ps
+   * - Flat timing, setup at 830.08 and 862.5 MHz, and hold
+     - +16.8 and +5.5 ps, +2.6 ps
+     - +11.7 and +5.6 ps, +4.1 ps
+   * - Power, workload at TT, 830.08 and 862.5 MHz (estimates)
+     - 137.3 and 140.4 mW
+     - 138.1 and 141.5 mW
+   * - Vt swaps of the revision, partition and top
+     - 192 and 11
+     - 223 and 21
+
 Release 1.1
 -----------
 

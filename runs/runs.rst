@@ -283,3 +283,14 @@ the routed runs.
      - 0
      - 16 flip-flops and 382 gates taken from spares
      - 76,035 (die)
+   * - `reset-write-1 <reset-write-1.rst>`_
+     - both, both revisions
+     - ee36e8b (working build from an empty ``build/``)
+     - final and sign-off of each configuration with the commands of ``make signoff RECORD=1``, SIGNOFF PASS at each, every own check passed
+     - +27.4, +38.9; +5.1, +53.8
+     - 0
+     - +4.9, +4.1 (FF)
+     - 0
+     - 0
+     - 34,857 and 23,193, with 588 and 748 spare cells, 764 and 999 hold cells
+     - 12,802 and 76,035 (die)

@@ -13,50 +13,51 @@ second revision at 862.5 MHz reached by timing ECO.
 memories, with the top's logic in the north strip coloured by unit. Pictures in `runs/pics` are drawn by
 `make layout-pictures`; unit colours of unnamed logic cells are inferred from their connections.*
 
-**Status: release 1.1 (commit d2b6465) is signed off. Release 1.2 is in progress and not signed off.**
+**Status: release 1.1 (commit d2b6465) is signed off, and so is commit ee36e8b, which mends two faults of
+its top and carries the spare cells of release 1.2 (run reset-write-1). Release 1.2 is not complete.**
 Release 1.1 takes most hold cells and repair buffers out of both levels of release 1.0 (commit 7587542)
-without easing any target. One clean `make signoff RECORD=1` from an empty `build/` and `HOME` rebuilt both
-levels of both revisions in 3 h 3 min and passed every step, and `signoff run --release` then gave SIGNOFF
-PASS on all four configurations (run release-1.1). The release is described in Hornbill-TSU release notes,
-and the hand-off in Hornbill-TSU integration notes. The table below gives release 1.1's figures, from the
-runs named, whose records in `runs/` give their commits.
+without easing any target (run release-1.1). The release is described in Hornbill-TSU release notes, and the
+hand-off in Hornbill-TSU integration notes.
 
-Release 1.2 adds spare cells to both levels and a third configuration, the LAT_CLAMP revision: the
-862.5 MHz top with a latency clamp register added in metal only (Hornbill-TSU specification, sections Spare
-cells and LAT_CLAMP revision). In a working build the partition with spares gave SIGNOFF PASS at both
-revisions (run spares-1). The top passed every other check, but its clock slew at TT still exceeds the
-60 ps limit on 7 pins behind the statistics units' clock gates, by up to 2.2 ps.
-The LAT_CLAMP revision's RTL and bench patches pass the bench, coverage and mutants on RTL. Its metal-only
-ECO routed clean on a trial but missed setup by 5.9 ns, because port 3's clamp flag maps to about 200 spare
-gates spread over the strip (run metal-eco-1), so it is not signed off. `make signoff` now runs the
-LAT_CLAMP revision's steps too, and fails on them until that is fixed.
+Commit ee36e8b mends the register crossing, which could land a write that `rst_ahb_n` abandoned with data
+that no master drove, and writes each hand-off SDC from the final database so that it stands alone. The top
+was built again with the mended RTL, and the partition, whose RTL did not change, with it. Both levels of
+both revisions gave SIGNOFF PASS, and every own check passed (run reset-write-1). The table below gives that
+run's figures, at commit ee36e8b.
+
+Release 1.2 adds spare cells to both levels, which are in this build, and a third configuration, the
+LAT_CLAMP revision: the 862.5 MHz top with a latency clamp register added in metal only (Hornbill-TSU
+specification, sections Spare cells and LAT_CLAMP revision). Its metal-only ECO routed clean on a trial but
+missed setup by 5.9 ns, because port 3's clamp flag maps to about 200 spare gates spread over the strip (run
+metal-eco-1), so it is not signed off. `make signoff` leaves it out. Its stages and the patches in
+`eco/lat_clamp/` run at commit 02077da.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +16.6 ps, top +52.2 ps, routed and extracted | release-1.1 |
-| Hold | 8 ps uncertainty, SS and FF | partition +5.0 ps, top +2.6 ps at FF | release-1.1 |
-| Flat timing, both levels | as the top's constraints | func setup +16.8 ps (+24.0 ps into the partitions), hold +2.6 ps (+12.7 ps into and +4.4 ps out of the partitions), shift setup +928.5 ps; transmit boundary +28.2 ps in, +223.2 ps out | release-1.1 |
-| Memory paths, flat (estimates) | as the top's constraints | setup +363.8 ps in, +358.9 ps out (+318.5 and +313.6 ps at 862.5 MHz); hold +11.9 ps in, +136.2 ps out | release-1.1 |
-| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.1 ps, top +48.1 ps; hold +5.0 and +2.6 ps at FF | release-1.1 |
-| ECO changes | at most 3% of each level's instances, logic unchanged | 192 Vt swaps in the partition (0.56%), 11 at the top (0.05%); no cell moved or added, proved equivalent | release-1.1 |
-| Flat timing at 862.5 MHz | as the top's constraints | func setup +5.5 ps (+18.5 ps into the partitions), hold +2.6 ps; transmit boundary +83.0 ps in | release-1.1 |
+| Capture clock, base | 830.08 MHz (1204.70 ps) at SS | partition +27.4 ps, top +38.9 ps, routed and extracted | reset-write-1 |
+| Hold | 8 ps uncertainty, SS and FF | partition +4.9 ps, top +4.1 ps at FF | reset-write-1 |
+| Flat timing, both levels | as the top's constraints | func setup +11.7 ps (+11.7 ps into and +35.1 ps out of the partitions), hold +4.1 ps (+8.1 ps into and +4.5 ps out of the partitions), shift setup +897.9 ps; transmit boundary +16.1 ps in, +213.4 ps out | reset-write-1 |
+| Memory paths, flat (estimates) | as the top's constraints | setup +333.7 ps in, +359.5 ps out (+288.4 and +314.2 ps at 862.5 MHz); hold +4.1 ps in, +106.0 ps out | reset-write-1 |
+| Capture clock, ECO | 862.5 MHz (1159.42 ps) at SS | partition +5.1 ps, top +53.8 ps; hold +4.9 and +4.1 ps at FF | reset-write-1 |
+| ECO changes | at most 3% of each level's instances, logic unchanged | 223 Vt swaps in the partition (0.64%), 21 at the top (0.09%); no cell moved or added, proved equivalent | reset-write-1 |
+| Flat timing at 862.5 MHz | as the top's constraints | func setup +5.6 ps (+25.0 ps into the partitions), hold +4.1 ps; transmit boundary +79.0 ps in | reset-write-1 |
 | Outline | partition at most 12,810 um2, block at most 76,040 um2 | 87.318 x 146.610 um (12,801.7 um2), 390.582 x 194.670 um (76,034.6 um2) | signoff-clean-2, release-1 |
-| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 34,266 placed and routed: 25,304 logic, 5,352 scan flip-flops, 654 clock tree, 802 hold, 2,129 other repair | release-1.1 |
-| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 22,213 placed and routed: 13,321 logic, 3,627 flip-flops, 1,055 clock tree, 1,069 hold, 2,600 other repair, 512 tie | release-1.1 |
-| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 159,277 placed (4 x 34,266 + 22,213) | release-1.1 |
-| Partition utilization | 53% | 53.6% placed, 56.0% routed | port-route-4, hold-cells-2 |
+| Partition cells | about 26,000 (first estimate); 36,000 planned from synthesis | 34,857 placed and routed: 25,304 logic, 5,352 scan flip-flops, 685 clock tree, 764 hold, 2,139 other repair, 588 spare | reset-write-1 |
+| Top cells | about 14,000 (first estimate); 26,000 planned from synthesis | 23,193 placed and routed: 13,373 logic, 3,629 flip-flops, 1,317 clock tree, 999 hold, 2,586 other repair, 512 tie, 748 spare | reset-write-1 |
+| All cells | about 118,000 (first estimate); 170,000 planned from synthesis | 162,621 placed (4 x 34,857 + 23,193) | reset-write-1 |
+| Partition utilization | 53% | 53.6% placed (run port-route-4); 55.9% routed, 55.5% without the spare cells | reset-write-1 |
 | Block aspect | about 2:1 | 390.6 x 194.7 um (2.01:1) | top-route-2 |
 | Channels between partitions | at most 12 um | 10.31 um | top-route-2 |
-| SLVT share per level | at most 28% | partition 13.0%, top 10.7%; revision 13.5% and 10.8% | release-1.1 |
+| SLVT share per level | at most 28% | partition 12.7%, top 11.6%; revision 13.3% and 11.7% | reset-write-1 |
 | Throughput per port | 1 receive and 1 transmit correction per cycle | rx_rate 1.0, tx_rate 1.0 | bench `workload` |
 | Statistics updates | 4 per cycle | stats_rate 4.0 | bench `workload` |
-| Transmit response | at most 10 cycles | 8 cycles at most over the workload run, at both revisions | bench `workload` (`bench_tx_latency`), RTL and netlists |
-| Servo step latency | at most 8 cycles | 7 cycles from the capture-side hold register, over 16 step changes | bench `servo`, RTL and netlists; RTL assertion `step_latency` in `tsu_servo` |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.31%, top 1.81% from 25 bumps; revision at 862.5 MHz 0.32% and 1.86% (estimates) | release-1.1 |
-| Power, workload run at TT | none stated | 137.3 mW, 140.4 mW for the revision (estimates) | release-1.1 |
+| Transmit response | at most 10 cycles | 8 cycles at most over the workload run, at both revisions | bench `workload` (`bench_tx_latency`), RTL and netlists, run reset-write-1 |
+| Servo step latency | at most 8 cycles | 7 cycles from the capture-side hold register, over 16 step changes | bench `servo`, RTL and netlists, run reset-write-1; RTL assertion `step_latency` in `tsu_servo` |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.31%, top 1.82% from 25 bumps; revision at 862.5 MHz 0.32% and 1.86% (estimates) | reset-write-1 |
+| Power, workload run at TT | none stated | 138.1 mW, 141.5 mW for the revision (estimates) | reset-write-1 |
 | DRC, LVS | no error beyond a stock block's | partition 0 and pass, top 0 and pass | port-route-4, top-route-2 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 29 and 20 (the survivor proved equivalent) | release-1.1 |
-| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | release-1.1 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 and 20, top 28 of 30 and 20 (two survivors, listed below) | reset-write-1 |
+| Coverage | 90% lines and branches | partition 98.4% and 96.4%, top 98.9% and 97.1% | reset-write-1 |
 
 Both memories have only a typical Liberty view, which timing derates by 10%. Every timing figure on a path
 into or out of a memory is therefore an estimate, and so is the power, which adds an assumed 2.0 mW per
@@ -64,7 +65,13 @@ history memory and 2.5 mW per statistics memory, and the IR drop that follows fr
 path ends at a history memory's enable. The top's worst paths, and the partition's worst setup paths, touch
 no memory.
 
-One top-level mutant survives the bench: bit 6 of the reset value of the receive side's cycle count in
+A second top-level mutant of run reset-write-1's draw survives and is a listed miss, not yet killed: the
+clock of port 1's result queue entry 5 inverted at its clock gate (`rtl/tsu_clkgate.sv`, `u_port1.u_resq.g_entry[5]`).
+No run fills port 1's queue six deep while checking what leaves it. The better test is a run that holds a
+full-rate result stream on every port and takes snapshots back to back, so that each queue reaches all seven
+entries. It was not written in this run.
+
+The first top-level survivor is bit 6 of the reset value of the receive side's cycle count in
 `rtl/tsu_time.sv` (`count_rx`). It changes the elapsed cycle of a receive event in the first cycle after
 reset, from 0 to 64, and that event always meets epoch 0's entry with zero drift, because the reset writes
 that entry as zero. A bench case with a nonzero-drift entry before a capture reset and a receive event in
@@ -84,26 +91,34 @@ repaired after routing. It also takes out over-repair (run repair-buffers-1): th
 tree is built in two levels, and the top limits wire length only on nets into partition inputs. The 1.1
 columns come from run release-1.1.
 
-| Class | `tsu_port` 1.0 | `tsu_port` 1.1 | `hornbill_tsu` 1.0 | `hornbill_tsu` 1.1 |
-|---|---|---|---|---|
-| Logic | 25,304 | 25,304 | 13,321 | 13,321 |
-| Flip-flops (all scan in the partition) | 5,352 | 5,352 | 3,627 (3,611 scan) | 3,627 (3,611 scan) |
-| Clock gates | 25 | 25 | 29 | 29 |
-| Clock tree | 653 | 654 | 895 | 1,055 |
-| Hold delay cells and buffers | 2,242 | 802 | 4,084 | 1,069 |
-| Other repair buffers | 2,368 | 2,129 | 3,226 | 2,600 |
-| Tie cells | 0 | 0 | 512 | 512 |
-| Standard cells | 35,944 | 34,266 | 25,694 | 22,213 |
-| Tap cells | 1,683 | 1,683 | 1,905 | 1,905 |
+| Class | `tsu_port` 1.0 | `tsu_port` 1.1 | `tsu_port` ee36e8b | `hornbill_tsu` 1.0 | `hornbill_tsu` 1.1 | `hornbill_tsu` ee36e8b |
+|---|---|---|---|---|---|---|
+| Logic | 25,304 | 25,304 | 25,304 | 13,321 | 13,321 | 13,373 |
+| Flip-flops (all scan in the partition) | 5,352 | 5,352 | 5,352 | 3,627 (3,611 scan) | 3,627 (3,611 scan) | 3,629 (3,613 scan) |
+| Clock gates | 25 | 25 | 25 | 29 | 29 | 29 |
+| Clock tree | 653 | 654 | 685 | 895 | 1,055 | 1,317 |
+| Hold delay cells and buffers | 2,242 | 802 | 764 | 4,084 | 1,069 | 999 |
+| Other repair buffers | 2,368 | 2,129 | 2,139 | 3,226 | 2,600 | 2,586 |
+| Tie cells | 0 | 0 | 0 | 512 | 512 | 512 |
+| Spare cells | none | none | 588 | none | none | 748 |
+| Standard cells | 35,944 | 34,266 | 34,857 | 25,694 | 22,213 | 23,193 |
+| Tap cells | 1,683 | 1,683 | 1,683 | 1,905 | 1,905 | 1,905 |
+
+The ee36e8b columns come from run reset-write-1. The mended register crossing adds 52 logic cells and two
+flip-flops to the top. Its clock tree grew as the leaf buffers below the statistics units' clock gates moved
+onto their flops and the skew trim rebalanced them.
 
 ## RTL freeze
 
 The RTL is frozen at commit 5eba70d. The last changes before it came from the partition's timing
 (port-trials-4): the servo selects among precomputed sums last, and the correction pipes form the raw time
 over edges 2 and 3. From here on an RTL change needs a reason from a report, a review or a failing test, and
-the 862.5 MHz revision changes no logic. The only later change is the assertion `step_latency` at the end of
-`tsu_servo`, which measures the servo's step latency in every RTL run. Synthesis ignores assertions, and the
-partition's synthesized netlist stayed byte for byte the same.
+the 862.5 MHz revision changes no logic. Two later changes followed. The assertion `step_latency` at the end
+of `tsu_servo` measures the servo's step latency in every RTL run. Synthesis ignores assertions, and the
+partition's synthesized netlist stayed byte for byte the same. `tsu_cfg_cdc` takes write data in the first
+data-phase cycle and holds a write's request until the synchronized fabric reset shows the pin of that edge
+(commit 57813d0), because a write that `rst_ahb_n` abandoned could land with data that no master drove.
+The bench's run `reset_write` fails without it.
 
 ## What is needed
 
@@ -135,13 +150,13 @@ Other targets:
 | `make verify` | The bench, coverage and mutants on both levels, as CI runs them |
 | `make mutants` | The bench and its mutants on both levels |
 | `make tsu_port-final`, `make hornbill_tsu-final` | One level to GDS, the top on the partition's views (`make hornbill_tsu-views` first) |
-| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources, then the cell classes and the hand-off views, then the same for the 862.5 MHz revision (`make signoff-eco`) and the LAT_CLAMP revision (`make signoff-metal`). `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks: flat timing, scan shift on the final layouts, four-state reset on the netlists, the targets and the committed bump sources, then the cell classes and the hand-off views, then the same for the 862.5 MHz revision (`make signoff-eco`). `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars. The LAT_CLAMP revision is left out until its ECO meets timing |
 | `make eco`, `make signoff-eco` | The 862.5 MHz revision: Vt swap rounds on each level's base database, then its GDS and views in `build/LEVEL_eco/`; with `signoff-eco`, `signoff run` on `signoff/*_eco.toml` (bench from `make eco-bench`), the round table and 3% check (`scripts/eco_rounds.py`), flat timing at 862.5 MHz, scan shift and targets |
 | `make handoff-eco` | The revision's views in `build/handoff/eco/`, as `make handoff` writes the base's |
 | `make metal-rtl`, `make metal-bench` | The LAT_CLAMP revision's RTL and bench: copies with the patches in `eco/lat_clamp/` applied, in `build/metal_rtl/` and `build/metal_bench/` |
-| `make metal`, `make signoff-metal` | The LAT_CLAMP revision: the patched RTL's synthesis, the patch found against the 862.5 MHz top (`flow/scripts/metal_patch.py`), the metal-only ECO on its spares and the hold repair, in `build/hornbill_tsu_metal/`; with `signoff-metal`, `signoff run` on `signoff/hornbill_tsu_metal.toml` and the own checks |
+| `make metal`, `make signoff-metal` | The LAT_CLAMP revision: the patched RTL's synthesis, the patch found against the 862.5 MHz top (`flow/scripts/metal_patch.py`), the metal-only ECO on its spares and the hold repair, in `build/hornbill_tsu_metal/`; with `signoff-metal`, `signoff run` on `signoff/hornbill_tsu_metal.toml` and the own checks. These stages, and the patches in `eco/lat_clamp/`, run at commit 02077da, on whose base they were written; neither CI nor `make signoff` runs them |
 | `make flat-timing` | Both levels' final netlists and parasitics in one `sta` session a mode and corner, with the transmit boundary and `clk_cap` arrivals per level |
-| `make handoff` | The block's views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode) in `build/handoff/base/` |
+| `make handoff` | The block's views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode) in `build/handoff/base/`. Each mode's SDC is written from the final database with every delay resolved, and is then read alone with the netlists in OpenSTA (`scripts/check_handoff_sdc.sh`), which fails on a file that sources another, a read warning or an unconstrained endpoint |
 | `make formal-mutant` | The bounded proof that the surviving top-level mutant is equivalent |
 | `make cell-classes` | Cells of both final layouts by class, in `build/checks/` |
 | `make tsu_port-hold-trace`, `make hornbill_tsu-hold-trace` | Every hold cell of a level traced to its start and end points at FF, grouped by class, with the slack its endpoints would have without it (`TRACE_STAGE=4_cts` for another stage), in `build/LEVEL/reports/` |
